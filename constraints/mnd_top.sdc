@@ -102,12 +102,15 @@ set_output_delay {*}$core -min 0 [concat [get_ports {pix_ready sts_*}] $core_tes
 set_input_delay {*}$port -min 0 $port_in
 set_output_delay {*}$port -min 0 $port_out
 
-# scan_en and scan_mode change only between shift and capture, under the
-# tester's 10 ns shift clock, so the flow gives their paths ten core cycles.
-# Sign-off holds them constant in each mode.
+# scan_en and scan_mode change only between shift and capture, and sign-off
+# holds them constant in each mode. The flow leaves them free, so that the
+# shift paths through SI get hold repair, and cuts their own paths: scan_en
+# fans out to every scan flop, and before repair its net read -7.5 ns, which
+# timing-driven placement took as the worst path of the design. scan_mode
+# reaches reg_ack through the core reset select under the crossing's bound,
+# which no layout could meet.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}]
-  set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}]
+  set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # asynchronous resets

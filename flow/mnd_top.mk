@@ -69,7 +69,10 @@ top-synth:
 		> $(TOP_REPORTS)/synth_cells.txt
 	cat $(TOP_REPORTS)/synth_cells.txt
 
+# The database takes the constraints as they stand now, not as synthesis saw
+# them, since the flow's copy is made only when the netlist is.
 top-plan:
+	cp constraints/mnd_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 	mkdir -p $(TOP_PLAN)
 	openroad -python -exit flow/mnd_top/floorplan.py $(TOP_RESULTS)/1_synth.odb $(TOP_PLAN) \
@@ -80,6 +83,8 @@ top-floorplan: top-plan
 	$(TOP_ORFS) do-floorplan
 	openroad -python -exit scripts/top_bumps.py $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLAN)/plan.json \
 		$(TOP_PLAN)/bumps.toml
+	cmp $(TOP_PLAN)/bumps.toml signoff/mnd_top.bumps.toml || \
+		{ echo "the bumps moved: signoff/mnd_top.bumps.toml must be written again from $(TOP_PLAN)/bumps.toml"; exit 1; }
 
 top-place: top-floorplan
 	$(TOP_ORFS) do-place
@@ -113,3 +118,28 @@ top-congestion:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(TOP_PLAN)
+
+# Clock tree, routing and GDS of the top
+# Each target runs its stages again from the database before it. The router
+# gets eight threads whatever TOP_CORES says, so that its results repeat.
+TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=8
+
+.PHONY: top-cts top-grt top-route top-final top-gds
+
+top-cts:
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+top-grt:
+	$(TOP_ROUTE_ORFS) do-5_1_grt
+
+top-route:
+	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# M8 and M9 carry only the supply, and the platform gives them no resistance,
+# which stops the final report's drop analysis (PSM-0021).
+top-final:
+	$(TOP_ROUTE_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/mnd_top/final_layers.tcl \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+top-gds:
+	$(TOP_ROUTE_ORFS) do-gds

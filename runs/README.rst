@@ -31,6 +31,8 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 placement
 `top_place_5`_  detailed     -174.1           -841.3        -42.6      4,084 (route)     n/a    2,716
                 placement
+`top_place_6`_  detailed     +5.7             0             -45.0      23 (route)        n/a    3,036
+                placement
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -44,6 +46,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_place_3: top_place_3.rst
 .. _top_place_4: top_place_4.rst
 .. _top_place_5: top_place_5.rst
+.. _top_place_6: top_place_6.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and slack leaves out the flow-only path from ``scan_mode`` to

@@ -1,4 +1,4 @@
-include = "signoff/mnd_top.limits.toml"
+include = ["signoff/mnd_top.limits.toml", "signoff/mnd_top.bumps.toml"]
 design = "designs/mnd_top.json"
 
 [[macro]]
@@ -62,3 +62,6 @@ reason = "request fields and read data, held stable from before their level rise
 
 [[macro]]
 name = "mnd_ink"
+lef = "build/mnd_ink/results/asap7/mnd_ink/base/mnd_ink.lef"
+gds = "build/mnd_ink/results/asap7/mnd_ink/base/6_final.gds"
+lib = { slow = "build/mnd_ink/results/asap7/mnd_ink/base/mnd_ink_slow.lib", typical = "build/mnd_ink/results/asap7/mnd_ink/base/mnd_ink_typ.lib", fast = "build/mnd_ink/results/asap7/mnd_ink/base/mnd_ink_fast.lib" }

@@ -53,6 +53,10 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# Scan flops replace the plain ones once the floorplan stands, and the chains
+# are stitched after global placement (global_place.tcl).
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
+
 # Placement
 export PLACE_DENSITY ?= 0.62
 
@@ -73,13 +77,37 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # to face their cells. FOOTPRINT_TCL is the flow's hook for a placed I/O ring,
 # and it makes the flow skip its own pin steps.
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/region_members.tcl
 
 # The placement optimiser after legalisation moved 149 map queue cells out of
 # their region, which fails the placement check.
 export ENABLE_DPO = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
+
+# A cell that global placement leaves in the middle of the gap's cut rows is
+# about 72 um from the nearest row, beyond the legaliser's default reach of
+# 500 sites (27 um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 200}
+
+# Clock tree
+# The top's clock wires are estimated like the partition's, on M5.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/mnd_ink/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_DIR)/cts_detach.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the SRAM clocks are back on the
+# tree and the port budgets have been set again from the tree's arrivals.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_DIR)/constraints/mnd_top.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -10,8 +10,8 @@ UTILIZATION = 0.54
 
 # The west lane also carries the pix_ buses north and south to the
 # partitions and every net that turns into the gap. The vertical layers of a
-# trial route overflowed by 11,276 with the lane at 55% and by 3,353 at 45%.
-WEST_DENSITY = 0.45
+# trial route overflowed by 11,276 with the lane at 55% and by 1,830 at 45%.
+WEST_DENSITY = 0.38
 
 # Over the partitions the top has M7 alone, which runs north and south, so
 # every wire between west and east goes through the gap between the rows.
@@ -35,6 +35,9 @@ SRAM_SPACING = 1.08
 # Rails on the die's own edge lie half outside it, and the grid drops their
 # vias, which left the cells of the bottom row without VSS.
 CORE_MARGIN = 0.54
+
+# Rows kept in the gap west of the scorer settings' pins
+SCORE_PIN_MARGIN = 10.0
 
 # The most of a region that its unit may fill before repair
 REGION_DENSITY_MAX = 0.65
@@ -219,9 +222,31 @@ def main(odb_path, plan_dir):
     # status paths, so regions.tcl cuts its rows there to keep its tracks for
     # them. Fewer than half as many cross the east column, and the rows there
     # stay for the buffers of the long nets.
+    # The rows stay where the gap passes the scorer settings' pins (cfg_k,
+    # cfg_h) of the west partitions, so that their shadow registers stand by
+    # the pins. Cut out as well, the registers were legalised up to 150 um away.
+    score_pins = [microns(block, box.xMin())
+                  for mterm in partition_master.getMTerms()
+                  if mterm.getName().startswith(("cfg_k", "cfg_h"))
+                  for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+    if not score_pins:
+        sys.exit("no cfg_k or cfg_h pins on the partition")
     west_column = min(columns.values())
+    keepout_end = west_column + up(min(score_pins) - SCORE_PIN_MARGIN, site_width)
     keepouts = [[round(west_column, 3), round(lift + partition_height, 3),
-                  round(west_column + partition_width, 3), round(lift + partition_height + row_gap, 3)]]
+                  round(keepout_end, 3), round(lift + partition_height + row_gap, 3)]]
+
+    # Where the gap meets the west lane, the lane's north-south buses cross the
+    # nets that turn into the gap, and the cells there took the rest of the
+    # tracks. The lane's rows at the gap's height are cut as well.
+    keepouts.append([round(column_width + MACRO_ROWS_HALO_X, 3), round(lift + partition_height, 3),
+                     round(west_column, 3), round(lift + partition_height + row_gap, 3)])
+
+    # The column gap holds only the abutting pix_ and sts_ wires on M4. Repair
+    # buffers of long nets that were legalised into it stood between two
+    # partitions with no vertical tracks but its own 2 um, which overflowed.
+    keepouts.append([round(west_x + partition_width, 3), round(lift, 3),
+                     round(east_x, 3), round(lift + core_height, 3)])
 
     # Bumps on a 25 um lattice: VDD where both indices are even, VSS where
     # both are odd, so each rail has a 50 um pitch and the rails are offset
@@ -282,6 +307,7 @@ def main(odb_path, plan_dir):
         out.write("set top_plan(east_lane) {{{} {}}}\n".format(*plan["east_lane"]))
         out.write("set top_plan(west_lane) {{{} {}}}\n".format(*plan["west_lane"]))
         out.write("set top_plan(row_gap) {{{} {}}}\n".format(*plan["row_gap"]))
+        out.write("set top_plan(column_gap) {{{} {}}}\n".format(*plan["column_gap"]))
         out.write("set top_plan(bump_x) {{{}}}\n".format(" ".join(map(str, xs))))
         out.write("set top_plan(regions) {{{}}}\n".format(" ".join(r["name"] for r in regions)))
         out.write("set top_plan(gap_keepouts) {{{}}}\n".format(
