@@ -33,6 +33,8 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 placement
 `top_place_6`_  detailed     +5.7             0             -45.0      23 (route)        n/a    3,036
                 placement
+`top_cts_1`_    clock tree   -266.1           n/a           -551.7     n/a               n/a    n/a
+                (unusable)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -47,10 +49,13 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_place_4: top_place_4.rst
 .. _top_place_5: top_place_5.rst
 .. _top_place_6: top_place_6.rst
+.. _top_cts_1: top_cts_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
-design, and slack leaves out the flow-only path from ``scan_mode`` to
-``reg_ack`` (-4.3 ns, see `top_place_1`_). Up to `top_place_2`_ the
+design, and the clock tree's slack is before its repair. Up to `top_place_5`_
+slack leaves out the flow-only path from ``scan_mode`` to ``reg_ack`` (-4.3
+ns, see `top_place_1`_), which the flow's SDC cuts from `top_place_6`_ on.
+Up to `top_place_2`_ the
 partition was a stand-in abstract without a clock tree, which set the hold
 figure. From `top_place_3`_ on it has views from its clock-tree database, and
 the hold figure is that of ideal clocks at the top.

@@ -94,7 +94,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 200}
 # The top's clock wires are estimated like the partition's, on M5.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/mnd_ink/parasitics.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL = $(TOP_DIR)/cts_detach.tcl
+export PRE_CTS_TCL = $(TOP_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the SRAM clocks are back on the

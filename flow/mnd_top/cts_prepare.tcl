@@ -1,0 +1,79 @@
+# SRAM clock pins off the tree
+
+# The tree builder would give the five SRAMs a macro tree of their own. Their
+# clock pins are cut from their gates here and joined again in cts_repair.tcl,
+# so that each gate is a sink of the register tree. The partitions stay on the
+# tree, which balances them by the insertion delay of their timing views.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flavour [string map {SLVT SL LVT L RVT R} [lindex $::env(ASAP7_USE_VT) 0]]
+set ::sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "mnd_ink"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/clk is not connected"
+  }
+  dict set ::sram_clocks [$inst getName] [$net getName]
+  $pin disconnect
+
+  # Each gate drives its clock pin over the macro's edge
+  set gate [[$net getFirstOutput] getInst]
+  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_$flavour]
+}
+puts "cts: [dict size $::sram_clocks] SRAM clock pins detached"
+if {[dict size $::sram_clocks] != 5} {
+  error "expected 5 SRAMs, found [dict size $::sram_clocks]"
+}
+
+# Rows of the gap back for the tree
+# The gaps' rows were cut during placement, to keep logic out of the
+# crossing wires. The tree builder places buffers on the straight lines to
+# the partitions' clock pins and at the middle of the die, and without rows
+# there the legaliser moved them up to 350 um, which put 2.5 ns of latency on
+# some registers. The rows come back now, with taps, so that clock and repair
+# buffers stand where they were placed.
+source $::env(TOP_PLAN_TCL)
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_pitch [ord::microns_to_dbu 20.0]
+set restored 0
+set taps 0
+foreach box $top_plan(gap_keepouts) {
+  lassign [lmap value $box { ord::microns_to_dbu $value }] x0 y0 x1 y1
+  set levels {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y >= $y0 && $row_y < $y1 && ![dict exists $levels $row_y]} {
+      dict set levels $row_y $row
+    }
+  }
+  dict for {row_y reference} $levels {
+    set site [$reference getSite]
+    set site_width [$site getWidth]
+    set origin [lindex [$reference getOrigin] 0]
+    set start [expr {$origin + int(ceil(double($x0 - $origin) / $site_width)) * $site_width}]
+    set end [expr {$origin + int(floor(double($x1 - $origin) / $site_width)) * $site_width}]
+    set sites [expr {($end - $start) / $site_width}]
+    if {$sites <= 0} {
+      continue
+    }
+    set orient [$reference getOrient]
+    odb::dbRow_create $block "gap_row_${restored}" $site $start $row_y $orient HORIZONTAL $sites $site_width
+    incr restored
+
+    set last [expr {$end - [$tap_master getWidth]}]
+    for {set x $start} {$x <= $last} {incr x $tap_pitch} {
+      set tap [odb::dbInst_create $block $tap_master "gap_tap_${taps}"]
+      $tap setOrient $orient
+      $tap setLocation $x $row_y
+      $tap setPlacementStatus LOCKED
+      incr taps
+    }
+  }
+}
+global_connect
+puts "cts: $restored gap rows restored with $taps taps"
