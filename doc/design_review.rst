@@ -174,8 +174,10 @@ The fix is in :doc:`specification` and the cover names a testbench run
        cross there, and the top has no horizontal layer over the partitions.
        At an 8.64 um gap, 511 nets met 368 usable tracks.
      - serious
-     - A gap of 11.88 um with no cells over the west column and a wider west
-       lane brought the overflow from 24,631 to 4,084. Still open: a narrow ``cfg_`` write
-       port, or ``cfg_`` passed along each row like ``pix_``, which changes
-       the partition's ports and needs its own review.
-     - ``runs/top_place_4.rst``, ``runs/top_place_5.rst``
+     - A gap of 11.88 um whose rows are cut while the logic is placed,
+       except by the west partitions' scorer-setting pins, no rows in the
+       column gap or where the gap meets the west lane, and a 21.49 um west
+       lane bring the trial overflow from 24,631 to 23, with the partition's
+       ports as they are. The rows come back for the clock tree. The flow's
+       own global route after the tree is not run yet.
+     - ``runs/top_place_4.rst``, ``runs/top_place_6.rst``
