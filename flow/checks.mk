@@ -1,6 +1,6 @@
 # Project checks that signoff does not make
 
-.PHONY: four-state slvt scan-shift
+.PHONY: four-state slvt scan-shift flat-timing power-figures ir-maps
 
 four-state:
 	python3 scripts/four_state.py
@@ -16,3 +16,23 @@ SCAN_DESIGN ?= build/mnd_ink/results/asap7/mnd_ink/base/3_place.odb
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DESIGN)
+
+# Both levels' final netlists and SPEFs, the partition's read into each of
+# its four places. Each mode and corner is a session of its own.
+FLAT_TIMING_ARGS ?=
+
+flat-timing:
+	python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS)
+
+# Full-load, idle and black-only windows of the top bench, simulated on the
+# final netlists. The full-load instance powers feed ir-maps.
+POWER_ARGS ?=
+
+power-figures:
+	python3 scripts/power_figures.py $(POWER_ARGS)
+
+IR_LEVELS ?= mnd_ink mnd_top
+IR_ARGS ?=
+
+ir-maps:
+	python3 scripts/ir_maps.py $(IR_LEVELS) $(IR_ARGS)

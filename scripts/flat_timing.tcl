@@ -1,0 +1,131 @@
+# Flat timing of mnd_top with its four mnd_ink copies, one mode and corner a session (sta)
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set partitions $::env(FLAT_PARTITIONS)
+
+# libraries
+set flavour [dict get {slow SS fast FF} $corner]
+# The kit ships two dated SIMPLE views at FF. The platform's own are taken.
+set views {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach {group date} $views {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${flavour}_nldm_$date
+  }
+}
+
+# The SRAMs have a typical view only, which serves both corners.
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+report_units
+
+# netlists
+read_verilog $::env(FLAT_INK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design mnd_top
+
+# constraints
+# The tree is built at both levels, so the SDC's port budgets count from
+# the flat mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register untimed in shift. The constant is moved
+# from scan_en to the scan flops' SE pins, and the gates' SE pins stay free.
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "FLAT scan_enables [llength $scan_enables]"
+}
+
+# The top's SDC derates only its own SRAMs. The partition's SDC gives its
+# SRAM the same 10%, and that is repeated here because its SDC is not read.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# parasitics
+# Read after the SDC, so that its loads are timed with the wires.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $partitions {
+  read_spef -path $instance $::env(FLAT_INK_SPEF)
+}
+report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
+
+# Nets that load nothing have no parasitics (clock tree dummy loads, unread
+# SRAM outputs), so only drivers of loaded nets count as missing.
+set report [open $out/parasitics.rpt]
+set unloaded 0
+set missing {}
+foreach line [split [read $report] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq "" || [llength [get_fanout -from $pin -flat -pin_levels 1 -trace_arcs all]] > 1} {
+    lappend missing $name
+  } else {
+    incr unloaded
+  }
+}
+close $report
+puts "FLAT parasitics [llength $missing] $unloaded [lrange $missing 0 4]"
+
+# slack
+report_worst_slack -max -digits 2
+report_tns -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -min -digits 2
+report_checks -path_delay max -group_path_count 5 -format end > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $out/hold.rpt
+report_checks -path_delay max -digits 2 -fields {slew cap fanout} > $out/setup_path.rpt
+report_checks -path_delay min -digits 2 -fields {slew cap fanout} > $out/hold_path.rpt
+
+# port register banks
+# The banks are traced through every arc, so that they are the same in both
+# modes. A port on the far side of logic alone is listed, not counted.
+set clock_pins [all_registers -clock clk -edge_triggered -clock_pins]
+set pixel_in [get_ports {pix_valid pix_rgb* pix_ref* pix_cov* pix_line_* pix_band_close}]
+set ingress [concat [get_fanout -from $pixel_in -flat -endpoints_only -trace_arcs all] \
+  [get_fanin -to [get_ports pix_ready] -flat -startpoints_only -trace_arcs all]]
+set egress [get_fanin -to [get_ports sts_*] -flat -startpoints_only -trace_arcs all]
+set banks [dict create]
+set logic_only {}
+foreach bank {ingress egress} {
+  foreach pin [set $bank] {
+    if {[$pin is_top_level_port]} {
+      lappend logic_only [get_full_name $pin]
+    } else {
+      dict set banks [get_full_name [get_cells -of_objects $pin]] $bank
+    }
+  }
+}
+puts "FLAT ports [llength $logic_only] $logic_only"
+
+# clock arrival at every register of clk
+set table [open $out/arrival.tsv w]
+puts $table "pin\tgroup\tbank\tearly_ps\tlate_ps"
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set group top
+  foreach instance $partitions {
+    if {[string first $instance/ $name] == 0} {
+      set group $instance
+    }
+  }
+  set bank [expr {[dict exists $banks $cell] ? [dict get $banks $cell] : "-"}]
+  puts $table [join [list $name $group $bank [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise]] \t]
+}
+close $table
+puts "FLAT arrival [llength $clock_pins] [dict size $banks]"
+puts "FLAT done"
