@@ -66,7 +66,8 @@
       "+test=regs",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1475,6 +1475,71 @@ def reset_both_run(pins):
     return case
 
 
+def window_table(first):
+    """One nozzle a column over the first 48 and the last 40 columns, held in between."""
+    lead = step_table(first, 32, 48)
+    tail = [POSITION_MAX] * 40
+    return lead + [0] * (model.TABLE_COLUMNS - len(lead) - len(tail)) + tail
+
+
+def window_run(pins):
+    """Full-length lines back to back, whose first and last beats run at one nozzle a column.
+
+    A 1,024-beat line is offered right after the previous one, so a bank
+    holds the groups of one line's last beats and of the next line's first
+    beats, apart on the row, together with the writes that their reads hold
+    back. Without a pause between such lines a bank needed nine entries. The
+    first position picks the bank: 16 fills the even bank and 144 the odd one.
+    """
+    case = Case("window", 12, pins)
+    start(case)
+    for ink, k in enumerate((4, 8, 12, 16)):
+        case.set_parameters(ink, k=k)
+    table = window_table(16)
+    case.load_table(table, range(model.TABLE_WORDS))
+
+    # An 8-beat line near nozzle 1000 leaves its groups in the first entries
+    # of each bank, and the window lines never touch them again.
+    far = step_table(32 * 1000 + 16, 32, 32)
+    case.load_table(far + table[32:], range(8))
+    case.picture_line(exact_picture(case), 8)
+    case.wait_lines()
+    case.load_table(table, range(8))
+
+    beats = exact_picture(case).beats(case.detector, model.MAX_LINE_BEATS)
+    base = None
+    for first in (16, 144):
+        case.load_table(window_table(first), range(12))
+        if base is None:
+            base = case.line(beats)
+        else:
+            case.line(beats, base=base)
+
+        # Each closing line has h pinned on its own statistic, so that a
+        # statistic lost in the window shows at the band after.
+        for close in (True, False, True, True):
+            case.wait_beat(100)
+            key = f"window {first} {len(case.lines)}"
+            if close:
+                case.pin(key)
+            case.line(beats, close=close, base=base, harvest=key if close else None)
+        case.drain()
+
+    # With every third column covered, the ordinary line's last reads and the
+    # closing line's first reads fall in consecutive cycles and hold back two
+    # writes of the even bank while six of its groups are in flight, so the
+    # closing line's next group finds no free entry there.
+    case.load_table(window_table(16), range(12))
+    sparse = exact_picture(case, coverage=lambda column: [15 if column % 3 == 0 else 0] * INKS)
+    beats = sparse.beats(case.detector, model.MAX_LINE_BEATS)
+    base = case.line(beats)
+    case.wait_beat(100)
+    case.pin("window overflow")
+    case.line(beats, close=True, base=base, harvest="window overflow")
+    finish(case)
+    return case
+
+
 RUNS = {
     "full_load": full_load,
     "black_only": black_only_run,
@@ -1487,6 +1552,7 @@ RUNS = {
     "reset_core": reset_core_run,
     "reset_reg": reset_register_run,
     "reset_both": reset_both_run,
+    "window": window_run,
 }
 
 
