@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had only the requirements and the plan, and again later from the
-plan alone. Each row is a fault that the review showed with a concrete case.
-The fix is in :doc:`specification` and the cover names a testbench run
-(``+test=NAME``) or a flow run.
+plan alone. Each row is a fault that the review showed with a concrete case,
+except the T rows, which a testbench run found. The fix is in
+:doc:`specification` and the cover names a testbench run (``+test=NAME``) or a
+flow run.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +182,15 @@ The fix is in :doc:`specification` and the cover names a testbench run
        ports as they are. The rows come back for the clock tree. The flow's
        own global route after the tree is not run yet.
      - ``runs/top_place_4.rst``, ``runs/top_place_6.rst``
+   * - T1
+     - A 1,024-beat ordinary line followed at once by a closing line, both at
+       one nozzle a column near the boundary and with coverage on every third
+       column. The even window bank holds six groups in flight and two writes
+       that four reads in a row hold back, and the next group is allocated
+       into the full bank, which corrupts band sums in every ink. The bound of
+       six entries and two writes did not hold at full-length line boundaries.
+     - serious
+     - Four idle cycles after a 1,024-beat line too, unless its last eight
+       and first eight beats each advance at most 16 nozzles and the table is
+       unchanged. The corrected bound is seven entries at any allocation.
+     - ``window``, ``full_load`` (``line_cycles``)

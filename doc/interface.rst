@@ -59,6 +59,9 @@ stable while ``pix_valid`` is high and the beat is not yet accepted.
   open;
 * for four cycles after the last beat of a line shorter than 1,024 beats, and
   five if a table write arrived during that line;
+* for four cycles after the last beat of a 1,024-beat line, unless both ends
+  of the line advance slowly enough for the next line to follow at once (the
+  rule is under Band accumulator in :doc:`specification`);
 * while the map update queue holds 16 or more entries (the entry leaving in
   the same cycle is not subtracted);
 * with ``LANES`` = 2, in the cycle after each accepted beat.

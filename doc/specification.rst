@@ -289,14 +289,64 @@ that cycle if its SRAM is free. The read and write slots of a single-port
 macro follow from the data and can meet in one cycle. Reads take priority,
 and a write that meets a read stays in its entry until the macro has a free
 cycle. At one nozzle a column each macro needs a read and a write for every
-second beat, which leaves no free cycle. For that reason the ingress holds
-``pix_ready`` low for four cycles after the last beat of every line shorter
-than 1,024 beats, which bounds the backlog of back-to-back short lines (an
-8-beat line touches at most nine groups, so a macro needs at most ten
-accesses in its twelve cycles). No macro is accessed twice in one cycle. At
-most six of the eight entries of a bank are waiting on the pipeline, which
-leaves two for writes held back by reads; under the stress runs no bank held
-more than six entries and no SRAM more than two waiting writes.
+second beat, which leaves no free cycle. No macro is accessed twice in one
+cycle.
+
+An entry is taken in the cycle of its group's read, one cycle after the
+lookup, and freed after its write. Take one SRAM of a bank and a cycle ``t``
+in which a beat allocates a group there, and let ``s`` follow the last cycle
+before ``t`` that left no write waiting, so that the macro was read or written
+in every cycle from ``s`` to ``t-1``, with ``n = t - s``. Every entry held in
+cycle ``t``, the new one included, belongs to a group that one of the
+``n + 10`` beats accepted in cycles ``s-12`` to ``t-3`` touches, and
+``n - R`` writes have been made since ``s``, where ``R`` counts the reads
+that the beats accepted in cycles ``s-4`` to ``t-5`` issued in the stretch.
+So
+
+``held <= G - n + R``
+
+where ``G`` counts the groups of the bank's parity that the ``n + 10`` beats
+touch. A line advances at most four nozzles a beat, so ``j`` consecutive beats
+of one line touch at most ``j + 1`` groups, of which at most ``(j + 2) / 2``,
+rounded down, share a parity. Each beat reads at most one group of a bank from
+either SRAM, so the same count bounds ``R`` for the ``n`` beats of the
+stretch. Within a line this gives ``held <= 7`` for every ``n``, one entry
+short of the bank's eight.
+
+At a line boundary the beats of each line count separately, and each line
+brings its own extra group. With no gap the bound is nine, and the ``window``
+run reaches it: the last ten beats of an ordinary line at one nozzle a column
+hold six groups of one parity, the closing line's first four beats add three,
+and four reads in a row (the last two beats of one line and the first two of
+the next) let no write through, so the fifth beat's group has no free entry.
+One idle cycle at the boundary lowers the bound to eight, and two or more
+bring it back to seven. Slow line ends do the same with no gap: if the last
+eight beats of a line and the first eight beats of the next each advance at
+most 16 nozzles, counted between the first columns of the two outer beats, the
+bound is seven.
+
+The ingress therefore holds ``pix_ready`` low for four cycles after the last
+beat of every line, except after a 1,024-beat line whose last eight beats and
+first eight beats each advance at most 16 nozzles while the read-ahead's home
+position is valid. The read-ahead measures both ends in its offer register and
+withholds the offer for those four cycles. Every line starts from the same
+table words, so the next line's first beats repeat this line's, and the home
+position is cleared by every table write and set again only on the first line
+after the holding registers are reloaded. A write that changes the next line's
+first words after this decision costs a cycle of ``pix_ready`` within those
+beats, which also keeps the bound at seven. After a shorter line the four
+cycles keep back-to-back short lines within the same bound and stop the
+backlog from growing, because an 8-beat line touches at most nine groups and
+so needs at most ten accesses of a macro in its twelve cycles. At full load
+both ends of a line advance 14 nozzles, so 1,024-beat lines follow each other
+at once.
+
+A probe of every bank in RTL simulation of the ``window``, ``short_lines``,
+``edges``, ``stalls``, ``random`` and ``full_load`` runs found at most seven
+entries held when a group was allocated (in ``random``), six in ``window``
+and three at full load, and at most two writes waiting in one SRAM. No group
+was allocated into a full bank. Without the pause after full-length lines,
+``window`` held nine.
 
 On an ordinary line a group is read only when a beat brings it a column with
 nonzero weight, either as its own nozzle or through a nonzero fraction's upper
@@ -376,14 +426,16 @@ Table read-ahead
 The table is addressed by the beat count, so words are read ahead into holding
 registers that keep their contents through stalls, idle cycles and register
 accesses. Each beat also carries the clamped first position of the next beat,
-which needs the next word. The holding registers keep five words in their
-raw form, then an ordering stage and an offer stage that holds the clamped
-beat. A copy of beat 0's positions lets a line that follows a short line start
-after the four-cycle gap without a full reload. After a
-core reset, and after any table write while no line is open, the holding
-registers are reloaded from word 0 onward before ``pix_ready`` rises. A table
-write during a line does not change words already held; it applies to the
-word when that word is next read.
+which needs the next word. The holding registers keep five words in their raw
+form, then an ordering stage and an offer stage that holds the clamped beat. A
+copy of beat 0's positions lets a line that follows a short line start after
+the four-cycle gap without a full reload. While the copy is valid it also
+shows that the next line starts like this one, which the pause after a
+full-length line relies on (see `Band accumulator`_). After a core reset, and
+after any table write while no line is open, the holding registers are
+reloaded from word 0 onward before ``pix_ready`` rises. A table write during a
+line does not change words already held; it applies to the word when that word
+is next read.
 
 Clocks, resets and test
 -----------------------

@@ -416,8 +416,70 @@ module mnd_table_ahead (
     home_pos_q <= clamped;
   end
 
+  // Pause after a full-length line. The next line follows at once and its
+  // first groups meet this line's last ones in the band windows, so the offer
+  // is held for four cycles unless both ends advance at most 16 nozzles in
+  // eight beats. This line's first beats stand for the next line's only while
+  // the home position is valid, since every table write clears it.
+  localparam logic [10:0] QUIET_SPAN = 11'd16;
+
+  logic [10:0] head_nozzle_q;
+  logic [10:0] tail_nozzle_q;
+  logic [10:0] head_span;
+  logic [10:0] tail_span;
+  logic        head_quiet_q;
+  logic        tail_quiet_q;
+  logic        quiet;
+  logic        pause_start;
+  logic [2:0]  pause_q;
+  logic [2:0]  pause_d;
+
+  // First nozzles of beats 0 and 1016
+  always_ff @(posedge clk) begin
+    if (offer_beat_q == 10'd0) begin
+      head_nozzle_q <= offer_pos_q[15:5];
+    end
+    if (offer_beat_q == 10'd1016) begin
+      tail_nozzle_q <= offer_pos_q[15:5];
+    end
+  end
+
+  // Advance over the first and the last eight beats. The last beat's first
+  // nozzle is taken from beat 1022's next position, so that the flag is
+  // settled before the last beat can be accepted.
+  assign head_span = offer_pos_q[15:5] - head_nozzle_q;
+  assign tail_span = offer_pos_q[79:69] - tail_nozzle_q;
+
+  assign quiet = head_quiet_q && tail_quiet_q && home_valid_q;
+  assign pause_start = accept && line_end && offer_beat_q == 10'd1023 && !quiet;
+
+  always_comb begin
+    pause_d = pause_q;
+    if (pause_start) begin
+      pause_d = 3'd4;
+    end else if (pause_q != 3'd0) begin
+      pause_d = pause_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_quiet_q <= 1'b0;
+      tail_quiet_q <= 1'b0;
+      pause_q <= '0;
+    end else begin
+      if (offer_beat_q == 10'd7) begin
+        head_quiet_q <= (head_span <= QUIET_SPAN);
+      end
+      if (offer_beat_q == 10'd1022) begin
+        tail_quiet_q <= (tail_span <= QUIET_SPAN);
+      end
+      pause_q <= pause_d;
+    end
+  end
+
   // Ready for the next cycle
-  assign offer_ok_next = control_d.offer_valid && control_d.stage_valid && !grant_d;
+  assign offer_ok_next = control_d.offer_valid && control_d.stage_valid && !grant_d && pause_d == 3'd0;
   assign offer_pos = offer_pos_q[63:0];
   assign offer_next = offer_pos_q[79:64];
   assign offer_beat = offer_beat_q;
