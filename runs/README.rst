@@ -33,6 +33,8 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 placement
 `top_place_6`_  detailed     +5.7             0             -45.0      23 (route)        n/a    3,036
                 placement
+`top_place_7`_  detailed     +5.7             0             -45.6      0 (route)         n/a    3,040
+                placement
 `top_cts_1`_    clock tree   -266.1           n/a           -551.7     n/a               n/a    n/a
                 (unusable)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
@@ -49,6 +51,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_place_4: top_place_4.rst
 .. _top_place_5: top_place_5.rst
 .. _top_place_6: top_place_6.rst
+.. _top_place_7: top_place_7.rst
 .. _top_cts_1: top_cts_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed

@@ -25,6 +25,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 # when present. The floorplan cannot start without the LEF.
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(MND_INK_LEF))
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(MND_INK_SLOW_LIB))
+export MND_INK_SLOW_LIB
 
 # Corners
 # Synthesis maps at SS; every OpenROAD stage loads both corners. The SRAM
@@ -88,7 +89,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 # A cell that global placement leaves in the middle of the gap's cut rows is
 # about 72 um from the nearest row, beyond the legaliser's default reach of
 # 500 sites (27 um).
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 200}
+# The flow keeps its own variables from the stages they don't belong to, so
+# the clock tree's repair reads the setting under a name of the project's.
+export TOP_DETAIL_PLACEMENT_ARGS = -max_displacement {2000 200}
+export DETAIL_PLACEMENT_ARGS = $(TOP_DETAIL_PLACEMENT_ARGS)
 
 # Clock tree
 # The top's clock wires are estimated like the partition's, on M5.

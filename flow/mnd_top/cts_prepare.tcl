@@ -39,7 +39,13 @@ if {[dict size $::sram_clocks] != 5} {
 # buffers stand where they were placed.
 source $::env(TOP_PLAN_TCL)
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_pitch [ord::microns_to_dbu 20.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set halo [ord::microns_to_dbu 0.5]
 set restored 0
 set taps 0
 foreach box $top_plan(gap_keepouts) {
@@ -57,6 +63,21 @@ foreach box $top_plan(gap_keepouts) {
     set origin [lindex [$reference getOrigin] 0]
     set start [expr {$origin + int(ceil(double($x0 - $origin) / $site_width)) * $site_width}]
     set end [expr {$origin + int(floor(double($x1 - $origin) / $site_width)) * $site_width}]
+    # Clear of the macros and their halo
+    set row_top [expr {$row_y + [$site getHeight]}]
+    foreach macro_box $macro_boxes {
+      if {[$macro_box yMax] <= $row_y || [$macro_box yMin] >= $row_top} {
+        continue
+      }
+      if {[$macro_box xMax] + $halo <= $start || [$macro_box xMin] - $halo >= $end} {
+        continue
+      }
+      if {[$macro_box xMin] - $halo <= $start} {
+        set start [expr {$origin + int(ceil(double([$macro_box xMax] + $halo - $origin) / $site_width)) * $site_width}]
+      } else {
+        set end [expr {$origin + int(floor(double([$macro_box xMin] - $halo - $origin) / $site_width)) * $site_width}]
+      }
+    }
     set sites [expr {($end - $start) / $site_width}]
     if {$sites <= 0} {
       continue
@@ -65,6 +86,7 @@ foreach box $top_plan(gap_keepouts) {
     odb::dbRow_create $block "gap_row_${restored}" $site $start $row_y $orient HORIZONTAL $sites $site_width
     incr restored
 
+    set tap_pitch [expr {[ord::microns_to_dbu 20.0] / $site_width * $site_width}]
     set last [expr {$end - [$tap_master getWidth]}]
     for {set x $start} {$x <= $last} {incr x $tap_pitch} {
       set tap [odb::dbInst_create $block $tap_master "gap_tap_${taps}"]
@@ -77,3 +99,5 @@ foreach box $top_plan(gap_keepouts) {
 }
 global_connect
 puts "cts: $restored gap rows restored with $taps taps"
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -3,7 +3,11 @@
 # SRAM clock pins back on their gates
 set block [ord::get_db_block]
 dict for {inst_name net_name} $::sram_clocks {
-  [[$block findInst $inst_name] findITerm clk] connect [$block findNet $net_name]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "the clock net $net_name of $inst_name is gone"
+  }
+  [[$block findInst $inst_name] findITerm clk] connect $net
 }
 
 # The port budgets count from the tree's mean arrival once
@@ -12,16 +16,20 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] cts_balance.tcl]
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing_helper
-source $::env(PRE_DETAIL_PLACE_TCL)
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+source [file join [file dirname [info script]] region_members.tcl]
+detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/cts_hold.rpt

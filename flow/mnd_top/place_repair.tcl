@@ -7,7 +7,7 @@
 estimate_parasitics -placement
 repair_timing_helper -setup
 source $::env(PRE_DETAIL_PLACE_TCL)
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -1,0 +1,134 @@
+# Clock trunk of mnd_top
+
+# The top's clk sinks lie in five places far apart (the west lane north and
+# south of the gap, the gap west and east of the column gap, the east lane)
+# besides the four partitions' clk pins, with the partitions in between, where
+# the top has no rows. The tree builder's geometric tree put its branch points
+# over the partitions, and every buffer that the legaliser moved unbalanced
+# its branch. The trunk is therefore placed here: a root by the west lane and
+# a chain of buffers along the gap, with one tap for each region and one for
+# each pair of partition pins. The builder then grows a tree below each tap
+# and below each clock gate, and cts_balance.tcl evens out the taps.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set flavour [string map {SLVT SL LVT L RVT R} [lindex $::env(ASAP7_USE_VT) 0]]
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_$flavour]
+
+set lane_east [expr {[lindex $top_plan(west_lane) 0] + [lindex $top_plan(west_lane) 1]}]
+set lane_middle [expr {[lindex $top_plan(west_lane) 0] + [lindex $top_plan(west_lane) 1] / 2}]
+set gap_middle [expr {[lindex $top_plan(row_gap) 0] + [lindex $top_plan(row_gap) 1] / 2}]
+set column_gap [lindex $top_plan(column_gap) 0]
+set east_lane [lindex $top_plan(east_lane) 0]
+set east_middle [expr {$east_lane + [lindex $top_plan(east_lane) 1] / 2}]
+
+proc micron_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Sinks by region
+set clock_net [[$block findBTerm clk] getNet]
+set regions {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ne "mnd_ink"} {
+      error "[$inst getName] is a macro on the clock net"
+    }
+    lassign [micron_point $iterm] x y
+    set region [expr {$x < $column_gap ? "west_pins" : "east_pins"}]
+  } else {
+    lassign [micron_point $iterm] x y
+    if {$x < $lane_east + 1.0} {
+      set region [expr {$y >= $gap_middle ? "lane_north" : "lane_south"}]
+    } elseif {$x >= $east_lane - 1.0} {
+      set region east_lane
+    } else {
+      set region [expr {$x < $column_gap ? "gap_west" : "gap_east"}]
+    }
+  }
+  dict lappend regions $region $iterm
+}
+
+proc add_buffer {name master x y in_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $in_net
+  set out_net [odb::dbNet_create $block ${name}_net]
+  $out_net setSigType CLOCK
+  [$inst findITerm Y] connect $out_net
+  return $out_net
+}
+
+proc centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [micron_point $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+# Trunk: the root by the lane, then a chain along the gap
+set root_net [add_buffer clock_trunk_root $trunk_master $lane_middle $gap_middle $clock_net]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clock_trunk_root"} {
+    $iterm disconnect
+  }
+}
+
+set west_pins_x [lindex [centroid [dict get $regions west_pins]] 0]
+set east_pins_x [lindex [centroid [dict get $regions east_pins]] 0]
+set chain {}
+set net $root_net
+foreach {name x} [list west $west_pins_x middle $column_gap east $east_pins_x] {
+  set net [add_buffer clock_trunk_$name $trunk_master $x $gap_middle $net]
+  dict set chain $name $net
+}
+
+# Taps, each at its sinks' centre and fed from the nearest trunk node
+set feeds [dict create lane_north $root_net lane_south $root_net \
+  west_pins [dict get $chain west] gap_west [dict get $chain west] \
+  east_pins [dict get $chain east] gap_east [dict get $chain east] \
+  east_lane [dict get $chain east]]
+set tap_nets {}
+dict for {region iterms} $regions {
+  lassign [centroid $iterms] x y
+  if {$region eq "east_lane"} {
+    set x $east_middle
+  }
+  set tap_net [add_buffer clock_tap_$region $trunk_master $x $y [dict get $feeds $region]]
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  puts [format "clock tap %-11s %4d sinks at (%.1f, %.1f)" $region [llength $iterms] $x $y]
+}
+set ::clock_taps [dict keys $regions]
+
+# The builder grows trees below the taps, the clock gates and reg_clk only
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    lappend gated_nets [$net getName]
+  }
+}
+# The builder splits -clk_nets at spaces and looks each name up as it
+# stands, backslashes included, so the names are joined, not listed.
+set clock_nets [join [concat $tap_nets $gated_nets reg_clk] " "]
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets {$clock_nets}"
+puts "cts: trunk of [expr {[dict size $chain] + 1}] buffers, [llength $tap_nets] taps, [llength $gated_nets] gated nets"
