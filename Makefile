@@ -94,7 +94,7 @@ $(INK_RESULTS)/3_place.odb: $(INK_STAMPS)/place
 # INK_CORES says.
 INK_CTS := flow/mnd_ink/cts.mk flow/mnd_ink/cts_detach.tcl flow/mnd_ink/cts_repair.tcl flow/mnd_ink/cts_balance.tcl \
 	flow/mnd_ink/parasitics.tcl
-INK_ROUTE := flow/mnd_ink/route.mk
+INK_ROUTE := flow/mnd_ink/route.mk flow/mnd_ink/grt_clock_drivers.tcl
 INK_ROUTE_ORFS = $(INK_ORFS) NUM_CORES=8
 
 .PHONY: ink-cts ink-grt ink-route ink-final ink-gds ink-views
@@ -142,24 +142,24 @@ $(INK_RESULTS)/6_final.odb: $(INK_STAMPS)/final
 $(INK_RESULTS)/6_final.gds: $(INK_RESULTS)/6_final.odb
 	$(INK_ROUTE_ORFS) do-gds
 
-# Views for the top, from the routed database. Each corner is written in a
-# session of its own, from constraints without the driving cells.
-INK_VIEW_SCRIPTS := flow/mnd_ink/extract.tcl flow/mnd_ink/views.tcl
+# Views for the top, from the final database after its Vt swaps and from the
+# parasitics that the final report extracted from it. Each corner is written
+# in a session of its own, from constraints without the driving cells.
+INK_VIEW_SCRIPTS := flow/mnd_ink/views.tcl
 INK_VIEWS := $(addprefix $(INK_RESULTS)/,mnd_ink.lef mnd_ink_slow.lib mnd_ink_fast.lib mnd_ink_typ.lib)
 
 ink-views: $(INK_VIEWS)
 
-$(INK_STAMPS)/views: $(INK_RESULTS)/5_route.odb FORCE
-	$(call stamp,views,$(INK_RESULTS)/5_route.odb $(INK_SDC) $(INK_CONFIG) $(INK_VIEW_SCRIPTS))
+$(INK_STAMPS)/views: $(INK_RESULTS)/6_final.odb FORCE
+	$(call stamp,views,$(INK_RESULTS)/6_final.odb $(INK_RESULTS)/6_final.spef $(INK_SDC) $(INK_CONFIG) \
+		$(INK_VIEW_SCRIPTS))
 
 $(INK_VIEWS) &: $(INK_STAMPS)/views
 	sed '/set_driving_cell/d' $(INK_SDC) > $(INK_RESULTS)/mnd_ink_views.sdc
-	$(INK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mnd_ink/extract.tcl RUN_LOG_NAME_STEM=7_extract \
-		VIEW_ODB=$(INK_RESULTS)/5_route.odb VIEW_SPEF=$(INK_RESULTS)/mnd_ink_views.spef
 	for corner in slow fast typ; do \
 		$(INK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mnd_ink/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_ODB=$(INK_RESULTS)/5_route.odb \
-			VIEW_SPEF=$(INK_RESULTS)/mnd_ink_views.spef VIEW_SDC=$(INK_RESULTS)/mnd_ink_views.sdc; \
+			VIEW_CORNER=$$corner VIEW_ODB=$(INK_RESULTS)/6_final.odb \
+			VIEW_SPEF=$(INK_RESULTS)/6_final.spef VIEW_SDC=$(INK_RESULTS)/mnd_ink_views.sdc; \
 	done
 
 ink-check: $(INK_RESULTS)/3_place.odb
@@ -190,7 +190,7 @@ ink-clean:
 include flow/checks.mk
 
 # continuous integration
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench-ink ci-bench-top ci-ink ci-top
 

@@ -19,6 +19,11 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 `ink_route_1`_  detailed     -7.7             -7.7          +0.1       0                 0      8,692
                 route
 `ink_signoff`_  sign-off     +10.7            0             +1.9       0                 0      8,581
+`ink_route_2`_  global       +0.1             0             +14.7      0                 n/a    8,706
+                route
+`ink_route_2`_  detailed     -4.5             -4.5          +1.6       0                 0      8,706
+                route
+`ink_route_2`_  sign-off     +11.5            0             +4.4       0                 0      8,595
 `top_gp_1`_     global       n/a              n/a           n/a        diverged          n/a    n/a
                 placement
 `top_place_1`_  detailed     -158.6           -6,817        -330.1     221,730 (route)   n/a    n/a
@@ -44,6 +49,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _ink_cts_1: ink_cts_1.rst
 .. _ink_route_1: ink_route_1.rst
 .. _ink_signoff: ink_signoff_1.rst
+.. _ink_route_2: ink_route_2.rst
 .. _top_gp_1: top_gp_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_place_2: top_place_2.rst

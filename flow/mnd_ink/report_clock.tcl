@@ -1,8 +1,15 @@
-# Clock tree figures of mnd_ink: clock-pin slew and port register skew
+# Clock tree figures of mnd_ink: clock-pin slew, port register skew and slack
 # Run in the flow's environment: make run RUN_SCRIPT=... CHECK_ODB=... [CHECK_SPEF=...]
+# [CHECK_CORNER=slow|fast|typ]
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+if {[info exists ::env(CHECK_CORNER)]} {
+  foreach library $::env([string toupper $::env(CHECK_CORNER)]_LIB_FILES) {
+    read_liberty $library
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
 read_db $::env(CHECK_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
@@ -18,18 +25,25 @@ if {[info exists ::env(CHECK_SPEF)]} {
 
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # clock-pin slew
 set worst 0
 set worst_pin ""
+set over 0
 foreach pin [get_pins -hierarchical * -filter "is_clock == 1"] {
   set slew [get_property $pin slew_max]
+  if {$slew > 60} {
+    incr over
+  }
   if {$slew > $worst} {
     set worst $slew
     set worst_pin [get_full_name $pin]
   }
 }
-puts [format "clock pin slew: worst %.1f ps at %s" $worst $worst_pin]
+puts [format "clock pin slew: worst %.1f ps at %s, %d pins over 60 ps" $worst $worst_pin $over]
 
 # port registers against the mean arrival
 lassign [::clock_arrival::measure clk] name latencies means
