@@ -537,6 +537,33 @@ stand at 50 um pitch on M9, the rails offset by half a pitch. The limit of 3%
 static drop at 1.25 times full-load power is 2.4% at full load, shared as 0.4%
 inside a partition and 2.0% at the top.
 
+Clock trees
+-----------
+
+Each partition's tree is built by the flow from BUFx12 buffers. The SRAMs'
+clock pins are taken off the clock before the tree is built and joined to
+their gates afterwards, so that each gate is a sink of the register tree, and
+a leaf buffer whose registers lie on both sides of an SRAM gets a twin on the
+far side. The partition's slow view gives a clock tree path of 308 to 417 ps
+from its ``clk`` pin to its registers.
+
+At the top the ``clk`` sinks lie in three places far apart: the west lane, the
+gaps and the east lane, with the partitions between them, where the top has no
+rows and only M7. A trunk is therefore placed by script: a root in the west
+lane at the height of the gap and a chain of three buffers along the gap,
+which feed seven taps (the lane north and south of the gap, the gap west and
+east of the column gap, the east lane, and one for each pair of partition
+``clk`` pins). The flow grows a tree below each tap and below each clock gate.
+Delay buffers then bring every clock gate, every tap's tree of plain
+registers, every SRAM gate and every partition pin to the latest group of its
+tap, and the taps to the latest tap. A partition pin counts with the mean of
+its view's shortest and longest clock tree path, so the top's registers and
+the partitions' registers see the clock together. An SRAM gate aims 40 ps
+early, which spares its inputs a string of hold buffers. The port budgets are
+set from the mean arrival after this balance. The rows of the gaps, cut while
+the logic is placed, come back with taps before the tree, so that its buffers
+stand where they are placed.
+
 Sizing
 ------
 

@@ -42,6 +42,8 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 placement
 `top_cts_1`_    clock tree   -266.1           n/a           -551.7     n/a               n/a    n/a
                 (unusable)
+`top_cts_2`_    clock tree   -19.0            -218.5        -41.7      1,900 (route)     n/a    n/a
+                (trunk)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -59,6 +61,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_place_6: top_place_6.rst
 .. _top_place_7: top_place_7.rst
 .. _top_cts_1: top_cts_1.rst
+.. _top_cts_2: top_cts_2.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
@@ -71,3 +74,5 @@ the hold figure is that of ideal clocks at the top.
 
 The placement checks of the flow and CI were also run once on broken inputs,
 to see each of them fail: `ink_checks_1 <ink_checks_1.rst>`_.
+The flat timing, power and IR scripts were run once on the placed top before
+it had a clock tree: `checks_dev_1 <checks_dev_1.rst>`_.

@@ -1,5 +1,5 @@
 mnd_top, placement on the partition's clock-tree views
-=====================================================
+======================================================
 
 `top_place_2 <top_place_2.rst>`_ placed the top on an abstract of the
 partition written from its placement, without a clock tree. The partition's

@@ -71,17 +71,17 @@ The gap has about 45 usable tracks per micron, so the 264 nets alone would need
 about 6 um of it. Within 12 um the gap carries them, once cells are kept out
 of it.
 
-======  ======================  ======================
-layer   overflow, top_place_3   overflow, top_place_4
-======  ======================  ======================
-M2      12,259                  1,459
-M3      4,959                   6,670
-M4      4,080                   307
-M5      1,422                   3,146
-M6      1,252                   98
-M7      659                     1,460
-total   24,631                  13,140
-======  ======================  ======================
+=====  =====================  =====================
+layer  overflow, top_place_3  overflow, top_place_4
+=====  =====================  =====================
+M2     12,259                 1,459
+M3     4,959                  6,670
+M4     4,080                  307
+M5     1,422                  3,146
+M6     1,252                  98
+M7     659                    1,460
+total  24,631                 13,140
+=====  =====================  =====================
 
 What overflows now is vertical, in two places (picture below): the west lane
 beside the gap, and the corner of the east column next to the column gap. The
@@ -108,19 +108,19 @@ in the west lane, and a NAND2x1 drives one of those wires unbuffered:
      1   33.8  564.9  455.6  850.5 ^ _27828_/Y (NAND2x1_ASAP7_75t_R)
                               -333.2   slack (VIOLATED)
 
-=================================  ==============  ==============
-                                   top_place_3     top_place_4
-=================================  ==============  ==============
-row gap (um)                       8.64            11.88
-die (um)                           411.97 x 274.32 411.59 x 277.56
-utilization of the top             43.2%           39.6%
-worst setup at placement, clk      -1.9 ps         -333.2 ps
-failing endpoints at placement     2               8
-worst hold, FF, ideal clocks       -42.6 ps        -42.5 ps
-trial global route overflow        24,631          13,140
-worst setup with route parasitics  -449.8 ps       -583.5 ps
-cell area (um2)                    2,699.8         2,721.4
-=================================  ==============  ==============
+=================================  ===============  ===============
+                                   top_place_3      top_place_4
+=================================  ===============  ===============
+row gap (um)                       8.64             11.88
+die (um)                           411.97 x 274.32  411.59 x 277.56
+utilization of the top             43.2%            39.6%
+worst setup at placement, clk      -1.9 ps          -333.2 ps
+failing endpoints at placement     2                8
+worst hold, FF, ideal clocks       -42.6 ps         -42.5 ps
+trial global route overflow        24,631           13,140
+worst setup with route parasitics  -449.8 ps        -583.5 ps
+cell area (um2)                    2,699.8          2,721.4
+=================================  ===============  ===============
 
 Congestion is therefore not yet acceptable, and the placement of this run is
 slower than the last.
@@ -141,15 +141,15 @@ is the gap, the column gap, the east lane and the room beside the SRAMs,
 which together hold few cells: 9,740 um2 with the 8.64 um gap and 11,030 um2
 with the 11.88 um gap, before the lane is counted.
 
-=================================  ===============  ===============
-                                   gap 8.64 um      gap 11.88 um
-=================================  ===============  ===============
-lane that holds the cells at 55%   13.89 um         13.54 um
-utilization with that lane         43.2%            39.6%
-lane for 54%                       4.02 um          none (-0.70 um)
-die width for 54%                  402.05 um        not reached
-highest, with no lane at all       60.1%            53.1%
-=================================  ===============  ===============
+================================  ===========  ===============
+                                  gap 8.64 um  gap 11.88 um
+================================  ===========  ===============
+lane that holds the cells at 55%  13.89 um     13.54 um
+utilization with that lane        43.2%        39.6%
+lane for 54%                      4.02 um      none (-0.70 um)
+die width for 54%                 402.05 um    not reached
+highest, with no lane at all      60.1%        53.1%
+================================  ===========  ===============
 
 With the 8.64 um gap, 54% needs a die 402.05 um wide, whose 4.02 um lane
 and pocket have about 2,200 um2 of room for 2,692 um2 of cells. The cells

@@ -56,19 +56,19 @@ Fix
 Results
 -------
 
-==========================  ==============  ==============
-                            top_place_5     top_place_6
-==========================  ==============  ==============
-die (um)                    415.53 x 277.56 419.53 x 277.56
-west lane (um)              17.50           21.49
-scan                        none            25 chains
-cell area (um2)             2,715.6         3,035.8
-worst setup at placement    -174.1 ps       +5.7 ps
-failing endpoints           25              0
-worst setup, route RC       -318.7 ps       -84.7 ps
-worst hold, FF, ideal       -42.6 ps        -45.0 ps
-trial global route overflow 4,084           23
-==========================  ==============  ==============
+=================================  ===============  ===============
+                                   top_place_5      top_place_6
+=================================  ===============  ===============
+die (um)                           415.53 x 277.56  419.53 x 277.56
+west lane (um)                     17.50            21.49
+scan                               none             25 chains
+cell area (um2)                    2,715.6          3,035.8
+worst setup at placement           -174.1 ps        +5.7 ps
+failing endpoints                  25               0
+worst setup, route RC              -318.7 ps        -84.7 ps
+worst hold, FF, ideal              -42.6 ps         -45.0 ps
+trial global route overflow 4,084  23
+=================================  ===============  ===============
 
 The cell area now holds the scan flops. Slack is at SS on the partition's
 views from its routed database. The worst path at placement is the egress

@@ -6,18 +6,18 @@ unless both its ends are quiet (``doc/specification.rst``, Band accumulator).
 That added 27 flops to the top. The top was synthesised and placed again with
 the flow of `top_place_6 <top_place_6.rst>`_ and nothing else changed.
 
-==========================  ==============  ==============
-                            top_place_6     top_place_7
-==========================  ==============  ==============
-flops                       4,037           4,064
-cell area (um2)             3,035.8         3,040.2
-worst setup at placement    +5.7 ps         +5.7 ps
-failing endpoints           0               0
-worst setup, route RC       -84.7 ps        -120.0 ps
-worst hold, FF, ideal       -45.0 ps        -45.6 ps
-trial global route overflow 23              0
-SLVT share                  7.4%            7.3%
-==========================  ==============  ==============
+==============================  ===========  ===========
+                                top_place_6  top_place_7
+==============================  ===========  ===========
+flops                           4,037        4,064
+cell area (um2)                 3,035.8      3,040.2
+worst setup at placement        +5.7 ps      +5.7 ps
+failing endpoints               0            0
+worst setup, route RC           -84.7 ps     -120.0 ps
+worst hold, FF, ideal           -45.0 ps     -45.6 ps
+trial global route overflow 23  0
+SLVT share                      7.4%         7.3%
+==============================  ===========  ===========
 
 .. code-block:: text
 

@@ -113,8 +113,8 @@ foreach {pattern pin_name} {ICG* CLK BUF* A SDFH* CLK mnd_ink clk} {
   }
 }
 
-# One delay buffer per early group and round, until each is within half a
-# buffer (about 17 ps at SS) of its target
+# One delay buffer per early group and round, until each is within about
+# half a buffer of its target
 proc balance {by partition_delay delay_master} {
   set block [ord::get_db_block]
   set added_total 0

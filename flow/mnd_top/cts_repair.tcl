@@ -18,6 +18,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] cts_balance.tcl]
+
+# The delay buffers moved the mean arrival, which the port budgets count from
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
