@@ -144,5 +144,10 @@ since that build was a comment in ``cts_balance.tcl``, so a rebuild from a
 clean checkout has not yet been taken through this script. Not judged here:
 flat timing with the top on the new views, and the top's use of them.
 
+A second full sign-off run on the same database, after the read-ahead pause
+went into the top's RTL and the bench gained its ``window`` run, gave the same
+verdict: SIGNOFF OPEN, 26 checks passed and only ``mutants`` open (24 of 30).
+Its figures are recorded in ``runs/signoff.csv``.
+
 .. image:: ink_route_2.png
    :width: 600

@@ -61,6 +61,21 @@ delay. Hold repair then added 8,032 BUFx2 buffers, most of them in the west
 lane, and the flow's global route of this database met about 1,900 of
 overflow in the lane where it meets the gap and was stopped there.
 
+Sign-off's early run on this database (``signoff run --early`` on
+``4_cts.odb``) passes lock, placement (the taps of the restored rows
+included), exceptions and sdc, but fails ``constrained``: the register core's
+read gate has a clone, ``clone_1_u_reg_core.u_read_gate.u_icg``, which drives
+81 of the gate's registers and has nothing on its CLK pin, so those registers
+have no clock and 176 endpoints are unconstrained. The clone is not in the
+placed database and appears in the clock tree step. Repair with gate cloning
+switched off (``SKIP_GATE_CLONING``) left it in place, so its origin is still
+to be found.
+
+.. code-block:: text
+
+    fail clock/func: 81 register clock pins have no clock: u_reg_core.ink_rdata_q[0]$_DFF_P_/CLK, ...
+    fail endpoints/func: 176 endpoints are unconstrained: clone_1_u_reg_core.u_read_gate.u_icg/ENA, ...
+
 A trial with BUFx12 as the delay cell, in the hope that it scales between
 corners like the tree's own buffers, was worse (-153.9 ps of hold before
 repair) and was dropped.
@@ -74,5 +89,7 @@ where the spread exceeds about 20 ps, and a target below the latest group by
 making the deepest gated trees shallower (their gates placed among their
 registers). The global route of the top follows once hold repair needs no
 more than a few hundred buffers.
+
+The clone above must go before the tree is judged again.
 
 Not run: global and detailed routing of the top, and everything after.

@@ -109,10 +109,6 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
-# Timing repair cloned the register core's read gate, and the clone's
-# registers came out with no clock in sign-off's early run.
-export SKIP_GATE_CLONING = 1
-
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
