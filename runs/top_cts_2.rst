@@ -67,9 +67,12 @@ included), exceptions and sdc, but fails ``constrained``: the register core's
 read gate has a clone, ``clone_1_u_reg_core.u_read_gate.u_icg``, which drives
 81 of the gate's registers and has nothing on its CLK pin, so those registers
 have no clock and 176 endpoints are unconstrained. The clone is not in the
-placed database and appears in the clock tree step. Repair with gate cloning
-switched off (``SKIP_GATE_CLONING``) left it in place, so its origin is still
-to be found.
+placed database and is already there when the tree builder reports the gate's
+sinks (44 of the gate's 125), so it comes from the builder's own cloning of
+clock gates with spread-out registers, not from timing repair: repair with
+gate cloning switched off (``SKIP_GATE_CLONING``) left it in place. The clone's
+CLK pin is left open when its gate hangs on one of the trunk's tap nets, and no
+tree is grown below it.
 
 .. code-block:: text
 
@@ -90,6 +93,8 @@ making the deepest gated trees shallower (their gates placed among their
 registers). The global route of the top follows once hold repair needs no
 more than a few hundred buffers.
 
-The clone above must go before the tree is judged again.
+The clone above must be joined to its gate's clock and given a tree of its
+own, or the read gate placed among its registers so that the builder does not
+clone it, before the tree is judged again.
 
 Not run: global and detailed routing of the top, and everything after.
