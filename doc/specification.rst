@@ -553,7 +553,10 @@ rows and only M7. A trunk is therefore placed by script: a root in the west
 lane at the height of the gap and a chain of three buffers along the gap,
 which feed seven taps (the lane north and south of the gap, the gap west and
 east of the column gap, the east lane, and one for each pair of partition
-``clk`` pins). The flow grows a tree below each tap and below each clock gate.
+``clk`` pins). Each clock gate whose registers lie in more than one of these
+regions is split before the tree, with a copy beside each group, because the
+tree builder's own cloning of such a gate left the clone without a clock. The
+flow grows a tree below each tap and below each clock gate.
 Delay buffers then bring every clock gate, every tap's tree of plain
 registers, every SRAM gate and every partition pin to the latest group of its
 tap, and the taps to the latest tap. A partition pin counts with the mean of

@@ -44,6 +44,9 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 (unusable)
 `top_cts_2`_    clock tree   -19.0            -218.5        -41.7      1,900 (route)     n/a    n/a
                 (trunk)
+`top_cts_3`_    clock tree   -102.1           -2,558.6      -90.0      n/a               n/a    n/a
+                (gates
+                split)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -62,6 +65,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_place_7: top_place_7.rst
 .. _top_cts_1: top_cts_1.rst
 .. _top_cts_2: top_cts_2.rst
+.. _top_cts_3: top_cts_3.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_

@@ -93,8 +93,9 @@ making the deepest gated trees shallower (their gates placed among their
 registers). The global route of the top follows once hold repair needs no
 more than a few hundred buffers.
 
-The clone above must be joined to its gate's clock and given a tree of its
-own, or the read gate placed among its registers so that the builder does not
-clone it, before the tree is judged again.
+The clone above must go before the tree is judged again. Joining it to its
+gate's clock and running the tree builder again on its net stopped the builder
+with a crash, so `top_cts_3 <top_cts_3.rst>`_ splits the gates by region
+before the tree instead.
 
 Not run: global and detailed routing of the top, and everything after.

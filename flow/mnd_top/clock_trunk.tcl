@@ -29,33 +29,6 @@ proc micron_point {iterm} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Sinks by region
-set clock_net [[$block findBTerm clk] getNet]
-set regions {}
-foreach iterm [$clock_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    if {[[$inst getMaster] getName] ne "mnd_ink"} {
-      error "[$inst getName] is a macro on the clock net"
-    }
-    lassign [micron_point $iterm] x y
-    set region [expr {$x < $column_gap ? "west_pins" : "east_pins"}]
-  } else {
-    lassign [micron_point $iterm] x y
-    if {$x < $lane_east + 1.0} {
-      set region [expr {$y >= $gap_middle ? "lane_north" : "lane_south"}]
-    } elseif {$x >= $east_lane - 1.0} {
-      set region east_lane
-    } else {
-      set region [expr {$x < $column_gap ? "gap_west" : "gap_east"}]
-    }
-  }
-  dict lappend regions $region $iterm
-}
-
 proc add_buffer {name master x y in_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
@@ -77,6 +50,89 @@ proc centroid {iterms} {
     set sy [expr {$sy + $y}]
   }
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+proc region_of {x y bounds} {
+  dict with bounds {
+    if {$x < $lane_east + 1.0} {
+      return [expr {$y >= $gap_middle ? "lane_north" : "lane_south"}]
+    }
+    if {$x >= $east_lane - 1.0} {
+      return east_lane
+    }
+    return [expr {$x < $column_gap ? "gap_west" : "gap_east"}]
+  }
+}
+
+set bounds [dict create lane_east $lane_east gap_middle $gap_middle east_lane $east_lane \
+  column_gap $column_gap]
+
+# Clock gates split by region
+# The tree builder clones a gate whose registers lie in groups far apart, but
+# it left the clone's clock pin open when the gate hung on a tap net, and the
+# clone's registers had no clock. Each gate is split here instead: a copy for
+# each region that holds some of its registers, beside them, and the gate
+# keeps its largest group.
+set clock_net [[$block findBTerm clk] getNet]
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set groups {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [micron_point $load] x y
+      dict lappend groups [region_of $x $y $bounds] $load
+    }
+  }
+  set largest ""
+  dict for {region loads} $groups {
+    if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
+      set largest $region
+    }
+  }
+  dict for {region loads} $groups {
+    if {$region eq $largest} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_gate_copy_$copies]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block clock_gate_copy_net_$copies]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $copy_net
+    }
+    lassign [centroid $loads] x y
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+global_connect
+puts "cts: $copies clock gate copies"
+
+# Sinks by region
+set regions {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ne "mnd_ink"} {
+      error "[$inst getName] is a macro on the clock net"
+    }
+    lassign [micron_point $iterm] x y
+    set region [expr {$x < $column_gap ? "west_pins" : "east_pins"}]
+  } else {
+    lassign [micron_point $iterm] x y
+    set region [region_of $x $y $bounds]
+  }
+  dict lappend regions $region $iterm
 }
 
 # Trunk: the root by the lane, then a chain along the gap
