@@ -47,6 +47,9 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 `top_cts_3`_    clock tree   -102.1           -2,558.6      -90.0      n/a               n/a    n/a
                 (gates
                 split)
+`top_cts_4`_    clock tree   -0.5             -0.5          +3.8       n/a               n/a    n/a
+                (shared
+                chains)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -66,6 +69,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_cts_1: top_cts_1.rst
 .. _top_cts_2: top_cts_2.rst
 .. _top_cts_3: top_cts_3.rst
+.. _top_cts_4: top_cts_4.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_

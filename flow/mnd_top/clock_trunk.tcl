@@ -167,7 +167,10 @@ dict for {region iterms} $regions {
   foreach iterm $iterms {
     $iterm connect $tap_net
   }
-  lappend tap_nets [$tap_net getName]
+  # A pin tap drives its two clk pins itself, which keeps the partitions' clock early
+  if {![string match *_pins $region]} {
+    lappend tap_nets [$tap_net getName]
+  }
   puts [format "clock tap %-11s %4d sinks at (%.1f, %.1f)" $region [llength $iterms] $x $y]
 }
 set ::clock_taps [dict keys $regions]

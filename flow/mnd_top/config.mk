@@ -106,7 +106,7 @@ export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(PROJECT_DIR)/constraints/mnd_top.sdc
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # Routing

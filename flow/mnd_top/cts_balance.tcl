@@ -2,41 +2,47 @@
 
 # Every register should see the clock when the partitions' registers do,
 # that is at their clk pins' arrival plus the insertion delay of the
-# partition's slow view (the mean of its shortest and longest clock tree
-# path). The tree builder grows a tree below each tap and each clock gate but
-# balances none against another, so delay buffers are added in two passes.
-# Within each tap, each clock gate, the tree of its plain registers, each
-# SRAM's gate and each partition pin are brought to the tap's latest group. Then the taps are
-# brought to the latest tap.
+# partition's view at the same corner. The tree builder grows a tree below
+# each tap and each clock gate but balances none against another, so chains
+# of delay buffers are added in two passes. Within each tap, each clock
+# gate's registers and the tap's plain registers are brought to the tap's
+# latest group, with the chain in front of the gate or of the plain tree.
+# Then each tap is brought to the latest tap, with the chain in front of the
+# tap, where all its registers share it. The shared chains keep the clock
+# paths of neighbouring registers common for as long as possible, which is
+# what on-chip variation charges for.
 set block [ord::get_db_block]
 set flavour [string map {SLVT SL LVT L RVT R} [lindex $::env(ASAP7_USE_VT) 0]]
 set delay_master BUFx2_ASAP7_75t_$flavour
 
-# Insertion delay of the partition's slow view, rise, in ps as the arrivals
-set view [open $::env(MND_INK_SLOW_LIB)]
-set text [read $view]
-close $view
-set insertion {}
-set pattern {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-    error "no $kind in $::env(MND_INK_SLOW_LIB)"
+# Insertion delay of the partition's views, rise, in ps
+proc view_insertion {path} {
+  set view [open $path]
+  set text [read $view]
+  close $view
+  set values {}
+  set pattern {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+      error "no $kind in $path"
+    }
+    lappend values $value
   }
-  lappend insertion $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
-set partition_delay [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+set ::partition_delay [dict create slow [view_insertion $::env(MND_INK_SLOW_LIB)] \
+  fast [view_insertion $::env(MND_INK_FAST_LIB)]]
 
 # An SRAM's clock aims 40 ps ahead of its registers, which spares its inputs
 # (about 50 ps of hold) a string of hold buffers.
 set ::sram_lead 40.0
 
-# The tap above a clock sink and the sink's group below that tap: the
-# nearest clock gate, else the tap's child, with delay buffers passed over
-proc tap_and_group {iterm} {
-  set inst [$iterm getInst]
-  set group [expr {[[$inst getMaster] getName] eq "mnd_ink" ? [$inst getName] : ""}]
+# The tap above a clock sink, and the head of its group: the nearest clock
+# gate, else the tap's own child, with delay buffers passed over
+proc tap_and_head {iterm} {
+  set head [expr {[[[$iterm getInst] getMaster] getName] eq "mnd_ink" ? [[$iterm getInst] getName] : ""}]
   set child ""
-  for {set hops 0} {$hops < 60} {incr hops} {
+  for {set hops 0} {$hops < 100} {incr hops} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return {}
@@ -48,13 +54,13 @@ proc tap_and_group {iterm} {
     set inst [$driver getInst]
     set name [$inst getName]
     if {[string match clock_tap_* $name]} {
-      if {$group eq ""} {
-        set group $child
+      if {$head eq ""} {
+        set head $child
       }
-      return [list [string range $name 10 end] $group]
+      return [list $name $head]
     }
-    if {$group eq "" && [string match ICG* [[$inst getMaster] getName]]} {
-      set group $name
+    if {$head eq "" && [string match ICG* [[$inst getMaster] getName]]} {
+      set head $name
     }
     if {![string match clock_delay_* $name]} {
       set child $name
@@ -70,93 +76,216 @@ proc tap_and_group {iterm} {
   return {}
 }
 
-# Mean arrival of each group, or of each tap, with the tap of each group
-proc means {by partition_delay} {
+# Clock arrival of every sink at both corners in ps, the way the port
+# budgets take it (midway between early and late), with the partitions'
+# insertion delay added and the SRAMs' lead taken off
+proc sink_arrivals {} {
   set arrivals {}
-  set taps {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {[$master getName] eq "mnd_ink"} {
-      set delay $partition_delay
-    } elseif {[$master isBlock]} {
-      set delay $::sram_lead
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set delay 0.0
-    } else {
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ne "clk"} {
       continue
     }
-    set found [tap_and_group $iterm]
-    if {$found eq {}} {
+    dict for {pin corners} $pins {
+      dict set arrivals [sta::sta_to_db_pin $pin] \
+        [dict map {corner time} $corners { expr {$time * 1e12} }]
+    }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk]} {
       continue
     }
-    lassign $found tap group
-    set key [expr {$by eq "tap" ? $tap : $group}]
-    dict set taps $key $tap
-    dict lappend arrivals $key [expr {[get_property $pin arrival_max_rise] + $delay}]
+    set corners {}
+    dict for {corner time} [dict get $times clk] {
+      set extra [expr {[$master getName] eq "mnd_ink" ? [dict get $::partition_delay $corner] : $::sram_lead}]
+      dict set corners $corner [expr {$time * 1e12 + $extra}]
+    }
+    dict set arrivals [sta::sta_to_db_pin $pin] $corners
   }
-  set result {}
-  dict for {key values} $arrivals {
-    dict set result $key [list [dict get $taps $key] \
-      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
-  }
-  return $result
+  return $arrivals
 }
 
-# The clock input of each cell that can head a group or a tap, by its
+# Mean arrival of each group at each corner: {tap head} -> {slow fast}
+proc group_means {} {
+  set sums {}
+  dict for {iterm corners} [sink_arrivals] {
+    set found [tap_and_head $iterm]
+    if {$found eq {}} {
+      error "[[$iterm getInst] getName] has no clock tap above it"
+    }
+    dict lappend sums $found [list [dict get $corners slow] [dict get $corners fast]]
+  }
+  set means {}
+  dict for {key values} $sums {
+    set slow 0.0
+    set fast 0.0
+    foreach pair $values {
+      set slow [expr {$slow + [lindex $pair 0]}]
+      set fast [expr {$fast + [lindex $pair 1]}]
+    }
+    dict set means $key [list [expr {$slow / [llength $values]}] [expr {$fast / [llength $values]}] [llength $values]]
+  }
+  return $means
+}
+
+# Means over the groups of each tap, weighted by sinks
+proc tap_means {} {
+  set sums {}
+  dict for {key entry} [group_means] {
+    lassign $entry slow fast count
+    set tap [lindex $key 0]
+    if {![dict exists $sums $tap]} {
+      dict set sums $tap {0.0 0.0 0}
+    }
+    lassign [dict get $sums $tap] total_slow total_fast total_count
+    dict set sums $tap [list [expr {$total_slow + $slow * $count}] [expr {$total_fast + $fast * $count}] \
+      [expr {$total_count + $count}]]
+  }
+  return [dict map {tap entry} $sums {
+    lassign $entry slow fast count
+    list [expr {$slow / $count}] [expr {$fast / $count}] $count
+  }]
+}
+
+# The clock input of each instance that can head a group or a tap, by its
 # database name, which keeps the escapes that a pattern would read
 set ::clock_inputs {}
-foreach {pattern pin_name} {ICG* CLK BUF* A SDFH* CLK mnd_ink clk} {
+foreach {pattern pin_name} {ICG* CLK BUF* A mnd_ink clk} {
   foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
     dict set ::clock_inputs [[sta::sta_to_db_inst $cell] getName] \
       [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
   }
 }
 
-# One delay buffer per early group and round, until each is within about
-# half a buffer of its target
-proc balance {by partition_delay delay_master} {
-  set block [ord::get_db_block]
+# A chain of delay buffers in front of one head, placed at the head
+proc add_delays {name count master} {
+  lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set load_pin [dict get $::clock_inputs $name]
+  for {set index 0} {$index < $count} {incr index} {
+    set number [incr ::clock_delays]
+    insert_buffer -buffer_cell $master -load_pins $load_pin -location $location \
+      -buffer_name clock_delay_$number -net_name clock_delay_net_$number
+  }
+}
+
+# The delay of one buffer of a chain, per corner, at first a guess and
+# then what the first round gave
+set ::step {slow 17.0 fast 10.0}
+
+# Buffers that bring an early item to its target at both corners: the count
+# with the smaller of the two residues
+proc chain_length {deficit_slow deficit_fast} {
+  set best 0
+  set best_error [expr {max(abs($deficit_slow), abs($deficit_fast))}]
+  for {set count 1} {$count < 60} {incr count} {
+    set error [expr {max(abs($deficit_slow - $count * [dict get $::step slow]), \
+      abs($deficit_fast - $count * [dict get $::step fast]))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Rounds of chains until no item is a buffer short of its target
+proc balance {level master} {
   set added_total 0
-  for {set round 0} {$round < 40} {incr round} {
-    set means [means $by $partition_delay]
+  for {set round 0} {$round < 6} {incr round} {
+    set means [expr {$level eq "tap" ? [tap_means] : [group_means]}]
     set targets {}
     dict for {key entry} $means {
-      lassign $entry tap mean
-      set scope [expr {$by eq "tap" ? "all" : $tap}]
-      if {![dict exists $targets $scope] || [dict get $targets $scope] < $mean} {
-        dict set targets $scope $mean
+      set scope [expr {$level eq "tap" ? "all" : [lindex $key 0]}]
+      if {![dict exists $targets $scope] || [lindex [dict get $targets $scope] 0] < [lindex $entry 0]} {
+        dict set targets $scope [lrange $entry 0 1]
       }
     }
     set added 0
+    set chains {}
     dict for {key entry} $means {
-      lassign $entry tap mean
-      set name [expr {$by eq "tap" ? "clock_tap_$key" : $key}]
-      set goal [dict get $targets [expr {$by eq "tap" ? "all" : $tap}]]
-      if {$goal - $mean < 9.0 || $name eq ""} {
+      lassign $entry slow fast
+      set scope [expr {$level eq "tap" ? "all" : [lindex $key 0]}]
+      lassign [dict get $targets $scope] target_slow target_fast
+      set count [chain_length [expr {$target_slow - $slow}] [expr {$target_fast - $fast}]]
+      if {$count == 0} {
         continue
       }
-      lassign [[$block findInst $name] getLocation] x y
-      set index [incr ::clock_delays]
-      insert_buffer -buffer_cell $delay_master -load_pins [dict get $::clock_inputs $name] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_delay_$index -net_name clock_delay_net_$index
-      incr added
+      if {$round == 0 && $count > 2} {
+        incr count -1
+      }
+      set head [expr {$level eq "tap" ? $key : [lindex $key 1]}]
+      add_delays $head $count $master
+      dict set chains $key [list $slow $fast $count]
+      incr added $count
     }
     incr added_total $added
     if {!$added} {
       break
     }
     estimate_parasitics -placement
+
+    # Measured step
+    set after [expr {$level eq "tap" ? [tap_means] : [group_means]}]
+    set sum_slow 0.0
+    set sum_fast 0.0
+    set buffers 0
+    dict for {key entry} $chains {
+      lassign $entry slow fast count
+      set sum_slow [expr {$sum_slow + [lindex [dict get $after $key] 0] - $slow}]
+      set sum_fast [expr {$sum_fast + [lindex [dict get $after $key] 1] - $fast}]
+      incr buffers $count
+    }
+    set ::step [dict create slow [expr {$sum_slow / $buffers}] fast [expr {$sum_fast / $buffers}]]
+    puts [format "clock balance: %s round %d, %d buffers, %.1f ps slow and %.1f ps fast each" \
+      $level $round $added [dict get $::step slow] [dict get $::step fast]]
   }
   return $added_total
 }
 
+# A plain tree's head must not lead to a clock gate, or its chain would
+# delay the gate's registers too
+proc gates_below {name} {
+  set found 0
+  set queue [list [[ord::get_db_block] findInst $name]]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[string match ICG* [$master getName]]} {
+          incr found
+        } elseif {[string match BUF* [$master getName]]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return $found
+}
+dict for {key entry} [group_means] {
+  set head [lindex $key 1]
+  if {![string match ICG* [[[ord::get_db_block] findInst $head] getMaster]] && [gates_below $head]} {
+    error "the plain tree at $head also clocks [gates_below $head] clock gates"
+  }
+}
+
 set ::clock_delays 0
-set in_taps [balance group $partition_delay $delay_master]
-set between_taps [balance tap $partition_delay $delay_master]
-puts [format "clock balance: partition insertion %.1f ps, %d delay buffers within taps, %d between taps" \
-  $partition_delay $in_taps $between_taps]
-dict for {tap entry} [means tap $partition_delay] {
-  puts [format "clock tap %-11s %.1f ps" $tap [lindex $entry 1]]
+set in_taps [balance group $delay_master]
+set between_taps [balance tap $delay_master]
+puts [format "clock balance: partition insertion %.1f ps slow, %.1f ps fast, %d delay buffers within taps, %d between taps" \
+  [dict get $::partition_delay slow] [dict get $::partition_delay fast] $in_taps $between_taps]
+dict for {key entry} [group_means] {
+  puts [format "clock group %-20s %-45s %7.1f %7.1f %5d" {*}$key {*}$entry]
+}
+dict for {tap entry} [tap_means] {
+  puts [format "clock tap %-22s %7.1f ps slow %7.1f ps fast, %d sinks" $tap {*}$entry]
 }

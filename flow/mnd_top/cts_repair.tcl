@@ -27,7 +27,15 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair may use the kit's hold buffers, which the platform keeps from
+# every other step. Each gives about twice a BUFx2's delay in the same area,
+# and the input ports alone need about 90 ps of hold each at SS, since a
+# port's budget counts from one register's clock and on-chip variation gets
+# no credit for the shared part of the tree.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
 source [file join [file dirname [info script]] region_members.tcl]
 detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
