@@ -209,3 +209,39 @@ ci-top:
 
 ci:
 	$(MAKE) --no-print-directory -k -j4 -O ci-bench-ink ci-bench-top ci-ink ci-top
+
+# sign-off
+# Both levels are built again from their sources to GDS, the partition
+# first, since the top reads its views. Then signoff runs at each level and
+# the project's own checks run on the final databases. Every step runs
+# whatever the one before it gave, and the summary lists each with its
+# outcome. The target fails if any of them failed.
+SIGNOFF_CORES ?= 8
+SIGNOFF_SUMMARY := build/signoff/summary.txt
+SIGNOFF_STEPS := \
+	"signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES)" \
+	"signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES)" \
+	"$(MAKE) --no-print-directory flat-timing" \
+	"$(MAKE) --no-print-directory power-figures" \
+	"$(MAKE) --no-print-directory ir-maps" \
+	"$(MAKE) --no-print-directory slvt SLVT_DESIGNS='$(INK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb'" \
+	"$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(INK_RESULTS)/6_final.odb" \
+	"$(MAKE) --no-print-directory four-state"
+
+.PHONY: signoff signoff-build
+
+signoff-build:
+	$(MAKE) --no-print-directory ink-gds ink-views
+	$(MAKE) --no-print-directory -j1 top-synth top-place top-check top-cts top-grt top-route \
+		top-final top-gds TOP_CORES=$(SIGNOFF_CORES)
+
+signoff: signoff-build
+	mkdir -p build/signoff
+	: > $(SIGNOFF_SUMMARY)
+	for step in $(SIGNOFF_STEPS); do \
+		if eval "$$step" 2>&1 | tee build/signoff/step.log; then outcome=done; else outcome=failed; fi; \
+		verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/step.log | tail -1 || true); \
+		echo "$$outcome $${verdict:+($$verdict) }$$step" >> $(SIGNOFF_SUMMARY); \
+	done
+	cat $(SIGNOFF_SUMMARY)
+	! grep -q '^failed' $(SIGNOFF_SUMMARY)

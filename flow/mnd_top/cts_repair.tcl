@@ -27,6 +27,10 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Long nets along the gap and the lanes run on M2 and M3 once routed,
+# whose resistance the placement estimate leaves out. The slew margin
+# buffers them now, ahead of timing repair.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing_helper -setup
 
 # Hold repair may use the kit's hold buffers, which the platform keeps from
