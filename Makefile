@@ -226,6 +226,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) --no-print-directory ir-maps" \
 	"$(MAKE) --no-print-directory slvt SLVT_DESIGNS='$(INK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb'" \
 	"$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(INK_RESULTS)/6_final.odb" \
+	"$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(TOP_RESULTS)/6_final.odb" \
 	"$(MAKE) --no-print-directory four-state"
 
 .PHONY: signoff signoff-build

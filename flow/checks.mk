@@ -11,11 +11,14 @@ SLVT_DESIGNS ?= build/mnd_ink/results/asap7/mnd_ink/base/3_place.odb
 slvt:
 	python3 scripts/slvt_share.py $(SLVT_DESIGNS)
 
-# The placed or final odb of the partition
+# The placed or final odb of either level. Its top module sets the level,
+# and a top run takes its four partitions from SCAN_PARTITION.
 SCAN_DESIGN ?= build/mnd_ink/results/asap7/mnd_ink/base/3_place.odb
+SCAN_PARTITION ?= build/mnd_ink/results/asap7/mnd_ink/base/6_final.odb
+SCAN_ARGS ?=
 
 scan-shift:
-	python3 scripts/scan_shift.py $(SCAN_DESIGN)
+	python3 scripts/scan_shift.py $(SCAN_DESIGN) --partition $(SCAN_PARTITION) $(SCAN_ARGS)
 
 # Both levels' final netlists and SPEFs, the partition's read into each of
 # its four places. Each mode and corner is a session of its own.

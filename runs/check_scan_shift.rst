@@ -58,10 +58,7 @@ error in ``write_netlist.log``.
 Not checked
 -----------
 
-The top's chains (24 on ``clk``, which run through the partitions, and one on
-``reg_clk``) are not simulated yet, since the top has no placed database with
-the real partition. The final netlist of the partition, after clock tree and
-routing repair, has to be run again with ``SCAN_DESIGN`` set to its odb. The
+The top's chains are run in `check_scan_top <check_scan_top.rst>`_. The
 simulation has no delays, so it shows connection and order only. Shift timing
 and hold belong to the shift mode of sign-off, and capture is not simulated.
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of the stitched mnd_ink netlist."""
+"""Scan shift simulation through every chain of the stitched mnd_ink or mnd_top netlist."""
 
 import argparse
 import os
@@ -8,18 +8,33 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-DESIGN = "mnd_ink"
+PARTITION = "mnd_ink"
+PARTITION_DESIGN = "build/mnd_ink/results/asap7/mnd_ink/base/6_final.odb"
 MAX_CHAIN = 1500
 WINDOW = 256
 SHIFT_PERIOD_NS = 10.0
 ICG_MODELS = "tb/cells_icg.v"
 
-# Shift holds these inputs high and every other one low
-CLOCK = "clk"
-HELD_HIGH = ("scan_en", "rst_n")
+# Each level's chains and clocks, and the inputs that shift holds high. Every
+# other input is held low.
+LEVELS = {
+    "mnd_ink": {
+        "chains": 12,
+        "clocks": ("clk",),
+        "held_high": ("scan_en", "rst_n"),
+        "out": "build/checks/scan",
+    },
+    "mnd_top": {
+        "chains": 25,
+        "clocks": ("clk", "reg_clk"),
+        "held_high": ("scan_en", "scan_mode", "rst_n", "reg_rst_n"),
+        "out": "build/checks/scan_top",
+    },
+}
 
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 LIBERTY_FLAVOURS = ("LVT", "RVT", "SLVT")
@@ -62,14 +77,33 @@ def run(command, log, timeout):
     return result.stdout + result.stderr
 
 
-def write_netlist(odb, out):
-    netlist = out / f"{DESIGN}.v"
+def read_module(design):
+    if design.suffix != ".odb":
+        found = re.search(r"^module\s+(\w+)", design.read_text(errors="replace"), re.M)
+        return found.group(1) if found else None
+    script = f"read_db {{{design.resolve()}}}\nputs \"block [[ord::get_db_block] getName]\"\n"
+    try:
+        result = subprocess.run(["openroad", "-exit", "-no_splash"], input=script, cwd=ROOT,
+                                capture_output=True, text=True, timeout=120)
+    except subprocess.TimeoutExpired:
+        fail(f"openroad ran past 120 s reading {design}")
+    found = re.search(r"^block (\w+)$", result.stdout, re.M)
+    if result.returncode != 0 or found is None:
+        print("\n".join((result.stdout + result.stderr).strip().splitlines()[-5:]))
+        fail(f"openroad could not read the top module of {design}")
+    return found.group(1)
+
+
+def write_netlist(design, module, out):
+    if design.suffix != ".odb":
+        return design.resolve()
+    netlist = out / f"{module}.v"
     netlist.unlink(missing_ok=True)
-    script = out / "write_netlist.tcl"
-    script.write_text(WRITE_NETLIST.format(odb=odb.resolve(), netlist=netlist))
-    run(["openroad", "-exit", "-no_splash", str(script)], out / "write_netlist.log", 600)
+    script = out / f"write_{module}.tcl"
+    script.write_text(WRITE_NETLIST.format(odb=design.resolve(), netlist=netlist))
+    run(["openroad", "-exit", "-no_splash", str(script)], out / f"write_{module}.log", 600)
     if not netlist.is_file():
-        fail("openroad wrote no netlist")
+        fail(f"openroad wrote no netlist of {module}")
     return netlist
 
 
@@ -92,30 +126,32 @@ def write_cell_models(out):
     return models
 
 
-def read_ports(netlist):
+def read_ports(netlist, module):
     text = netlist.read_text()
-    header = re.search(rf"^module {DESIGN}\b(.*?)^\s*wire\b", text, re.S | re.M)
+    header = re.search(rf"^module {module}\b(.*?)^\s*wire\b", text, re.S | re.M)
     if header is None:
-        fail(f"{netlist} has no module {DESIGN}")
+        fail(f"{netlist} has no module {module}")
     ports = {}
     for direction, msb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+)\s*;",
                                            header.group(1), re.M):
         ports[name] = (direction, int(msb) + 1 if msb else 1)
     flops = len(re.findall(r"^\s*SDFH\w+\s", text, re.M))
-    return ports, flops
+    partitions = len(re.findall(rf"^\s*{PARTITION}\s+\w+\s*\(", text, re.M))
+    return ports, flops, partitions
 
 
-def write_bench(ports, out, cycles):
+def write_bench(module, ports, out, cycles):
+    level = LEVELS[module]
     chains = ports["scan_in"][1]
     connections = []
     for name, (direction, width) in ports.items():
         if direction == "output":
             signal = "scan_out" if name == "scan_out" else ""
-        elif name == CLOCK:
+        elif name in level["clocks"]:
             signal = "clk"
         elif name == "scan_in":
             signal = "scan_in"
-        elif name in HELD_HIGH:
+        elif name in level["held_high"]:
             signal = f"{width}'b1" if width == 1 else f"{{{width}{{1'b1}}}}"
         else:
             signal = f"{width}'b0"
@@ -140,7 +176,7 @@ module mnd_scan_shift_tb;
   integer chain;
   integer filled;
 
-  {DESIGN} dut (
+  {module} dut (
 {port_list}
   );
 
@@ -207,54 +243,69 @@ def measure(sent, received):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", type=Path, help=f"placed or final odb of {DESIGN}, or its netlist")
-    parser.add_argument("--out", default="build/checks/scan", help="work folder")
-    parser.add_argument("--timeout", type=int, default=600, help="seconds for the simulation")
+    parser.add_argument("design", type=Path,
+                        help="placed or final odb of mnd_ink or mnd_top, or its netlist")
+    parser.add_argument("--partition", type=Path, default=PARTITION_DESIGN,
+                        help=f"odb or netlist of {PARTITION} for the top's partitions")
+    parser.add_argument("--out", help="work folder, by default build/checks/scan or scan_top")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for the simulation")
     args = parser.parse_args()
+    start = time.monotonic()
 
     for tool in ("openroad", "yosys", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
     if not args.design.is_file():
         fail(f"{args.design} does not exist")
-    out = ROOT / args.out
+    module = read_module(args.design)
+    if module not in LEVELS:
+        fail(f"{args.design} holds {module or 'no module'}, not {' or '.join(LEVELS)}")
+    level = LEVELS[module]
+    out = ROOT / (args.out or level["out"])
     out.mkdir(parents=True, exist_ok=True)
+    where = os.path.relpath(out, ROOT)
 
-    # Netlist and cells
-    if args.design.suffix == ".odb":
-        netlist = write_netlist(args.design, out)
-    else:
-        netlist = args.design.resolve()
+    # Netlists and cells
+    netlists = [write_netlist(args.design, module, out)]
+    if module != PARTITION:
+        if not args.partition.is_file():
+            fail(f"{args.partition} does not exist")
+        if read_module(args.partition) != PARTITION:
+            fail(f"{args.partition} does not hold {PARTITION}")
+        netlists.append(write_netlist(args.partition, PARTITION, out))
     models = write_cell_models(out)
     sram_models = sorted((ROOT / "sim").glob("*.v"))
     if not sram_models:
         fail("no SRAM models in sim/")
 
-    ports, flops = read_ports(netlist)
-    for name in (CLOCK, "scan_in", "scan_out", *HELD_HIGH):
+    ports, flops, partitions = read_ports(netlists[0], module)
+    for name in ("scan_in", "scan_out", *level["clocks"], *level["held_high"]):
         if name not in ports:
-            fail(f"{DESIGN} has no port {name}")
+            fail(f"{module} has no port {name}")
     chains = ports["scan_in"][1]
-    if ports["scan_out"][1] != chains:
-        fail(f"{chains} scan inputs but {ports['scan_out'][1]} scan outputs")
+    if chains != level["chains"] or ports["scan_out"][1] != chains:
+        fail(f"{chains} scan inputs and {ports['scan_out'][1]} scan outputs, not {level['chains']}")
+    if len(netlists) > 1:
+        flops += partitions * read_ports(netlists[1], PARTITION)[1]
     if flops == 0:
         fail("no scan flops in the netlist")
-    print(f"scan-shift: {DESIGN}, {flops:,} scan flops, {chains} chains")
+    contents = f"{partitions} partitions, " if partitions else ""
+    print(f"scan-shift: {module}, {contents}{flops:,} scan flops, {chains} chains")
 
     # Bench
     cycles = MAX_CHAIN + WINDOW
     sent = write_pattern(chains, cycles, out)
-    bench = write_bench(ports, out, cycles)
+    bench = write_bench(module, ports, out, cycles)
     image = out / "mnd_scan_shift.vvp"
     image.unlink(missing_ok=True)
-    sources = [bench, netlist, models, ROOT / ICG_MODELS, *sram_models]
+    sources = [bench, *netlists, models, ROOT / ICG_MODELS, *sram_models]
     compile_text = run(["iverilog", "-g2012", "-o", str(image), "-s", "mnd_scan_shift_tb",
-                        *map(str, sources)], out / "compile.log", 300)
+                        *map(str, sources)], out / "compile.log", 900)
     strange = [line for line in compile_text.splitlines() if line.strip()]
     if strange:
         for line in strange[:20]:
             print(f"  {line}")
-        fail(f"{len(strange)} unexpected lines from iverilog, see {args.out}/compile.log")
+        fail(f"{len(strange)} unexpected lines from iverilog, see {where}/compile.log")
 
     # Shift
     text = run(["vvp", "-n", str(image)], out / "run.log", args.timeout)
@@ -276,13 +327,14 @@ def main():
     if unparsed:
         for line in unparsed[:10]:
             print(f"  unparsed: {line}")
-        fail(f"{len(unparsed)} lines of the run not understood, see {args.out}/run.log")
+        fail(f"{len(unparsed)} lines of the run not understood, see {where}/run.log")
     if shifted is None or shifted != len(received[0]):
         fail("the bench did not finish its shift")
 
     # Each chain
     problems = []
     total = 0
+    longest = 0
     print(f"  {shifted} shift cycles at {SHIFT_PERIOD_NS:g} ns")
     print("  chain  flops  output")
     for chain in range(chains):
@@ -294,6 +346,7 @@ def main():
             problems.append(f"chain {chain} is broken or longer than {MAX_CHAIN} flops")
             continue
         total += length
+        longest = max(longest, length)
         expected = length % 2
         polarity = "inverted" if inverted else "true"
         note = "" if inverted == expected else f", expected {'inverted' if expected else 'true'}"
@@ -303,9 +356,11 @@ def main():
         if length > MAX_CHAIN:
             problems.append(f"chain {chain} has {length} flops, more than {MAX_CHAIN}")
     print(f"  total  {total:5}  of {flops:,} scan flops")
+    print(f"  longest {longest} flops, at most {MAX_CHAIN}")
     if total != flops and not problems:
         problems.append(f"the chains hold {total} flops, the netlist {flops}")
 
+    print(f"  {time.monotonic() - start:.0f} s in all")
     if problems:
         fail("; ".join(problems))
     print("scan-shift: PASS")
