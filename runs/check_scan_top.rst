@@ -32,10 +32,10 @@ undriven wire in a copy of the top's netlist:
 
 .. code-block:: text
 
-      7      -  pattern never arrived (256 of the last 256 bits unknown)
-  total  29861  of 31,154 scan flops
-  longest 1297 flops, at most 1500
-scan-shift: FAIL chain 7 is broken or longer than 1500 flops
+          7      -  pattern never arrived (256 of the last 256 bits unknown)
+      total  29861  of 31,154 scan flops
+      longest 1297 flops, at most 1500
+    scan-shift: FAIL chain 7 is broken or longer than 1500 flops
 
 A missing design or partition file, a top database given as the partition,
 a file with no module, a database that OpenROAD can't read, ``openroad``
