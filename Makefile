@@ -234,7 +234,7 @@ SIGNOFF_STEPS := \
 signoff-build:
 	$(MAKE) --no-print-directory ink-gds ink-views
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-check top-cts top-grt top-route \
-		top-final top-gds TOP_CORES=$(SIGNOFF_CORES)
+		top-final top-gds top-views TOP_CORES=$(SIGNOFF_CORES)
 
 signoff: signoff-build
 	mkdir -p build/signoff

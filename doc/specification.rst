@@ -556,16 +556,33 @@ east of the column gap, the east lane, and one for each pair of partition
 ``clk`` pins). Each clock gate whose registers lie in more than one of these
 regions is split before the tree, with a copy beside each group, because the
 tree builder's own cloning of such a gate left the clone without a clock. The
-flow grows a tree below each tap and below each clock gate.
-Delay buffers then bring every clock gate, every tap's tree of plain
-registers, every SRAM gate and every partition pin to the latest group of its
-tap, and the taps to the latest tap. A partition pin counts with the mean of
-its view's shortest and longest clock tree path, so the top's registers and
-the partitions' registers see the clock together. An SRAM gate aims 40 ps
-early, which spares its inputs a string of hold buffers. The port budgets are
-set from the mean arrival after this balance. The rows of the gaps, cut while
-the logic is placed, come back with taps before the tree, so that its buffers
-stand where they are placed.
+flow grows a tree below each tap and below each clock gate. The pin taps
+drive their two ``clk`` pins directly, which keeps the partitions' clock as
+early as the trunk allows.
+
+The partitions set the latency. Their registers see the clock about 360 ps
+after their pins at SS, and the east pins are the last on the trunk, so the
+top's registers must arrive at about 750 ps, against 290 to 470 ps from the
+tree alone. Chains of BUFx2 delay buffers make up the difference in two
+passes. Within each tap, each gate's group and the plain registers' tree are
+brought to the tap's latest group, with the chain in front of the gate. Then
+each tap is brought to the latest tap with one chain in front of the tap,
+which all of its registers share. We keep the chains shared because on-chip
+variation (5% each way) is charged on the part of two clock paths that is not
+common: with a chain for each group, paths between groups lost about 75 ps of
+hold at this latency. A chain's length is chosen for both corners at once.
+Its buffers scale by 0.55 from SS to FF and the partitions' tree by 0.60, so
+the top's registers arrive 15 to 20 ps ahead of the partitions' at FF, which
+hold repair covers. A partition pin counts with the mean of its view's
+shortest and longest clock tree path at the same corner. An SRAM gate aims
+40 ps early, which spares its inputs a string of hold buffers.
+
+The port budgets are set from the mean arrival after this balance. Because
+an input's budget counts from one register's clock and the tree's common part
+earns no credit there, each ``pix_`` input needs about 90 ps of hold delay at
+SS, which the flow adds with the kit's hold buffers. The rows of the gaps,
+cut while the logic is placed, come back with taps before the tree, so that
+its buffers stand where they are placed.
 
 Sizing
 ------

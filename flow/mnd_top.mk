@@ -14,6 +14,7 @@ MND_INK_VIEWS ?= $(CURDIR)/build/mnd_ink/results/asap7/mnd_ink/base
 MND_INK_LEF ?= $(MND_INK_VIEWS)/mnd_ink.lef
 MND_INK_SLOW_LIB ?= $(MND_INK_VIEWS)/mnd_ink_slow.lib
 MND_INK_FAST_LIB ?= $(MND_INK_VIEWS)/mnd_ink_fast.lib
+MND_INK_TYP_LIB ?= $(MND_INK_VIEWS)/mnd_ink_typ.lib
 
 # Sources
 # Once the partition's Liberty exists, mnd_ink is taken from it and its own
@@ -34,7 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	MND_INK_LEF=$(MND_INK_LEF) MND_INK_SLOW_LIB=$(MND_INK_SLOW_LIB) \
-	MND_INK_FAST_LIB=$(MND_INK_FAST_LIB) $(TOP_ORFS_ARGS)
+	MND_INK_FAST_LIB=$(MND_INK_FAST_LIB) MND_INK_TYP_LIB=$(MND_INK_TYP_LIB) $(TOP_ORFS_ARGS)
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -124,7 +125,7 @@ top-clean:
 # gets eight threads whatever TOP_CORES says, so that its results repeat.
 TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=8
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-final top-gds top-views
 
 top-cts:
 	$(TOP_ORFS) do-4_1_cts do-4_cts
@@ -144,3 +145,13 @@ top-final:
 
 top-gds:
 	$(TOP_ROUTE_ORFS) do-gds
+
+# Hand-off views of the top, one corner a session, from constraints without
+# the driving cells
+top-views:
+	sed '/set_driving_cell/d' constraints/mnd_top.sdc > $(TOP_RESULTS)/mnd_top_views.sdc
+	for corner in slow fast typ; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mnd_ink/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+			VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_RESULTS)/mnd_top_views.sdc; \
+	done

@@ -1,4 +1,4 @@
-# Abstract LEF and one corner's Liberty of mnd_ink
+# Abstract LEF and one corner's Liberty of a level
 # Run in the flow's environment: make run RUN_SCRIPT=... VIEW_CORNER=slow|fast|typ
 # VIEW_ODB=... VIEW_SPEF=... VIEW_SDC=...
 
@@ -21,7 +21,8 @@ report_clock_min_period
 set_clock_latency -source 0 [all_clocks]
 
 set results $::env(RESULTS_DIR)
-write_timing_model -library_name mnd_ink_$corner $results/mnd_ink_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/mnd_ink.lef
+  write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
