@@ -213,36 +213,66 @@ ci:
 # sign-off
 # Both levels are built again from their sources to GDS, the partition
 # first, since the top reads its views. Then signoff runs at each level and
-# the project's own checks run on the final databases. Every step runs
-# whatever the one before it gave, and the summary lists each with its
-# outcome. The target fails if any of them failed.
+# the project's own checks run on the final databases, three at a time. Each
+# step runs whatever the others gave, and writes its outcome to
+# build/signoff/steps. The target lists them all, and fails if any failed
+# or if a level is not signed off.
 SIGNOFF_CORES ?= 8
-SIGNOFF_SUMMARY := build/signoff/summary.txt
-SIGNOFF_STEPS := \
-	"signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES)" \
-	"signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES)" \
-	"$(MAKE) --no-print-directory flat-timing" \
-	"$(MAKE) --no-print-directory power-figures" \
-	"$(MAKE) --no-print-directory ir-maps" \
-	"$(MAKE) --no-print-directory slvt SLVT_DESIGNS='$(INK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb'" \
-	"$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(INK_RESULTS)/6_final.odb" \
-	"$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(TOP_RESULTS)/6_final.odb" \
-	"$(MAKE) --no-print-directory four-state"
+SIGNOFF_STEPS_DIR := build/signoff/steps
 
-.PHONY: signoff signoff-build
+# Arguments: step name, command
+define signoff_step
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@echo "signoff step $(1): $(2)"
+	@if $(2) > $(SIGNOFF_STEPS_DIR)/$(1).log 2>&1; then outcome=done; else outcome=failed; fi; \
+	verdict=$$(grep -o 'SIGNOFF [A-Z]*' $(SIGNOFF_STEPS_DIR)/$(1).log | tail -1 || true); \
+	echo "$$outcome $${verdict:+($$verdict) }$(1): $(2)" > $(SIGNOFF_STEPS_DIR)/$(1).txt
+endef
+
+SIGNOFF_STEPS := step-ink step-top step-flat-timing step-power step-ir step-slvt step-scan-ink \
+	step-scan-top step-four-state
+
+.PHONY: signoff signoff-build signoff-steps $(SIGNOFF_STEPS)
 
 signoff-build:
 	$(MAKE) --no-print-directory ink-gds ink-views
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-check top-cts top-grt top-route \
 		top-final top-gds top-views TOP_CORES=$(SIGNOFF_CORES)
 
+# The top's levels check reads the partition's own run, and the IR maps
+# take the full-load powers of the power figures.
+step-ink:
+	$(call signoff_step,ink,signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES))
+
+step-top: step-ink
+	$(call signoff_step,top,signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES))
+
+step-flat-timing:
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+
+step-power:
+	$(call signoff_step,power,$(MAKE) --no-print-directory power-figures)
+
+step-ir: step-power
+	$(call signoff_step,ir,$(MAKE) --no-print-directory ir-maps)
+
+step-slvt:
+	$(call signoff_step,slvt,$(MAKE) --no-print-directory slvt \
+		SLVT_DESIGNS='$(INK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb')
+
+step-scan-ink:
+	$(call signoff_step,scan-ink,$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(INK_RESULTS)/6_final.odb)
+
+step-scan-top:
+	$(call signoff_step,scan-top,$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(TOP_RESULTS)/6_final.odb)
+
+step-four-state:
+	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
 signoff: signoff-build
-	mkdir -p build/signoff
-	: > $(SIGNOFF_SUMMARY)
-	for step in $(SIGNOFF_STEPS); do \
-		if eval "$$step" 2>&1 | tee build/signoff/step.log; then outcome=done; else outcome=failed; fi; \
-		verdict=$$(grep -o 'SIGNOFF [A-Z]*' build/signoff/step.log | tail -1 || true); \
-		echo "$$outcome $${verdict:+($$verdict) }$$step" >> $(SIGNOFF_SUMMARY); \
-	done
-	cat $(SIGNOFF_SUMMARY)
-	! grep -q '^failed' $(SIGNOFF_SUMMARY)
+	rm -rf $(SIGNOFF_STEPS_DIR)
+	$(MAKE) --no-print-directory -j3 signoff-steps
+	cat $(SIGNOFF_STEPS_DIR)/*.txt | tee build/signoff/summary.txt
+	! grep -q -e '^failed' -e 'SIGNOFF OPEN' -e 'SIGNOFF PARTIAL' build/signoff/summary.txt

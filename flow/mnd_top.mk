@@ -15,6 +15,7 @@ MND_INK_LEF ?= $(MND_INK_VIEWS)/mnd_ink.lef
 MND_INK_SLOW_LIB ?= $(MND_INK_VIEWS)/mnd_ink_slow.lib
 MND_INK_FAST_LIB ?= $(MND_INK_VIEWS)/mnd_ink_fast.lib
 MND_INK_TYP_LIB ?= $(MND_INK_VIEWS)/mnd_ink_typ.lib
+MND_INK_GDS ?= $(MND_INK_VIEWS)/6_final.gds
 
 # Sources
 # Once the partition's Liberty exists, mnd_ink is taken from it and its own
@@ -35,7 +36,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
 	VERILOG_FILES="$(abspath $(TOP_RTL))" DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	MND_INK_LEF=$(MND_INK_LEF) MND_INK_SLOW_LIB=$(MND_INK_SLOW_LIB) \
-	MND_INK_FAST_LIB=$(MND_INK_FAST_LIB) MND_INK_TYP_LIB=$(MND_INK_TYP_LIB) $(TOP_ORFS_ARGS)
+	MND_INK_FAST_LIB=$(MND_INK_FAST_LIB) MND_INK_TYP_LIB=$(MND_INK_TYP_LIB) MND_INK_GDS=$(MND_INK_GDS) $(TOP_ORFS_ARGS)
 
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -25,6 +25,7 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 # when present. The floorplan cannot start without the LEF.
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(MND_INK_LEF))
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(MND_INK_SLOW_LIB))
+export ADDITIONAL_GDS = $(wildcard $(MND_INK_GDS))
 export MND_INK_SLOW_LIB
 
 # Corners
