@@ -24,6 +24,9 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 `ink_route_2`_  detailed     -4.5             -4.5          +1.6       0                 0      8,706
                 route
 `ink_route_2`_  sign-off     +11.5            0             +4.4       0                 0      8,595
+`ink_clean_1`_  sign-off     +11.5            0             +4.4       0                 0      8,595
+                (clean
+                checkout)
 `top_gp_1`_     global       n/a              n/a           n/a        diverged          n/a    n/a
                 placement
 `top_place_1`_  detailed     -158.6           -6,817        -330.1     221,730 (route)   n/a    n/a
@@ -58,6 +61,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _ink_route_1: ink_route_1.rst
 .. _ink_signoff: ink_signoff_1.rst
 .. _ink_route_2: ink_route_2.rst
+.. _ink_clean_1: ink_clean_1.rst
 .. _top_gp_1: top_gp_1.rst
 .. _top_place_1: top_place_1.rst
 .. _top_place_2: top_place_2.rst
