@@ -1,0 +1,70 @@
+mnd_top, first global and detailed route
+========================================
+
+The tree of `top_cts_4 <top_cts_4.rst>`_ was taken through the flow's global
+route (``make top-grt``) and detailed route (``make top-route``).
+
+Global route
+------------
+
+The first global route had no overflow but left 49 pins over the slew limit
+(up to 562 ps against 320) and -59.3 ps of setup at SS. The long nets ran
+along the gap and the lanes on M2 and M3, whose resistance the placement
+estimate leaves out, and the worst path (the core reset to the merge's
+``sts_alarm`` in the east lane) crossed a 150 um net with a slew of 358 ps.
+Running ``repair_design`` on the tree database showed that every violation
+there could be fixed with 52 buffers. The tree's repair now runs
+``repair_design`` with a slew margin of 30% and a capacitance margin of 20%
+ahead of timing repair, and the global route's repair keeps the same
+margins. The second global route:
+
+.. code-block:: text
+
+    Total          2038653        562569           27.60%             0 /  0 /  0
+    globalroute__timing__setup__ws 0.505929
+    globalroute__timing__hold__ws 0.697664
+    globalroute__timing__drv__max_slew 3
+
+==============================  ==============  ==============
+                                grt, first      grt, margins
+==============================  ==============  ==============
+overflow                        0               0
+worst setup, SS                 -59.3 ps        +0.5 ps
+total setup                     -612.2 ps       0
+worst hold                      -6.8 ps         +0.7 ps
+pins over the slew limit        49              3
+==============================  ==============  ==============
+
+Detailed route
+--------------
+
+Detailed routing of that database converged slowly and was stopped after
+its 16th iteration, with 238 markers left:
+
+==========  ==========  ==========  ==========  ==========  ==========
+iteration   0           3           6           9           15
+markers     22,627      3,154       1,693       1,127       240
+==========  ==========  ==========  ==========  ==========  ==========
+
+From the fifth iteration on, most markers lie on one spot of about 5 by 5 um
+in the west lane north of the gap (x 28 to 33 um, y 175 to 180 um), between
+the SRAM column and ``u_ink0``: 1,410 of 1,958 after iteration 5 and 145 of
+240 after iteration 15, mostly end-of-line keep-outs, shorts and spacing on
+M2 to M4. About 500 small cells of the stitching table's position logic
+(AO21, OR3, OA21 and the like) and of ``u_broadcast_a`` stand there in
+70 um2, on nets of 13 to 19 loads. The router works on that spot almost
+alone, so the iterations took 10 to 15 minutes each with two or three cores
+busy.
+
+A trial with one site of padding on each side of the 7,872 cells of the lane
+north of the gap, before the tree's legalisation, lowered the spot's peak
+density (97% to 79% of a 4 um tile) but not the markers (8,021 after the
+second iteration, against 8,486). The lane north of the gap is simply full:
+its cells take 40% to 90% of every 4 um tile from x 16 to 36 um. The trial was
+not kept.
+
+The cause is the floorplan: the west lane is 21.5 um wide between the SRAM
+column and the partitions, and north of the gap it holds the table's logic,
+``u_broadcast_a`` and the tree's and hold repair's buffers as well as the
+``pix_`` buses to ``u_ink0``. The next floorplan needs a wider lane there, or
+the table's position logic moved south of the gap.
