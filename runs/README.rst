@@ -53,6 +53,11 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 `top_cts_4`_    clock tree   -0.5             -0.5          +3.8       n/a               n/a    n/a
                 (shared
                 chains)
+`top_route_1`_  global       +0.5             0             +0.7       0                 n/a    n/a
+                route
+`top_route_1`_  detailed     -26.1 (flat)     n/a           -28.4      0                 3,154  n/a
+                route, 4
+                iterations
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -74,6 +79,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_cts_2: top_cts_2.rst
 .. _top_cts_3: top_cts_3.rst
 .. _top_cts_4: top_cts_4.rst
+.. _top_route_1: top_route_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_

@@ -68,3 +68,61 @@ column and the partitions, and north of the gap it holds the table's logic,
 ``u_broadcast_a`` and the tree's and hold repair's buffers as well as the
 ``pix_`` buses to ``u_ink0``. The next floorplan needs a wider lane there, or
 the table's position logic moved south of the gap.
+
+A capped route and the final stage
+----------------------------------
+
+To reach the final stage and the project's checks, the same database was
+routed again with the router stopped after four iterations
+(``DETAILED_ROUTE_END_ITERATION=3`` on the command line of this run only). It
+repeated the first run's counts exactly (22,627, 9,275, 8,486, 3,154) and
+ended with 3,154 markers. ``make top-final`` then wrote ``6_final.odb``, the
+netlist and the SPEF, but its drop analysis stopped:
+
+.. code-block:: text
+
+    [WARNING PSM-0039] Unconnected instance gap_tap_582/VDD at location (225.936um, 39.150um).
+    [WARNING PSM-0039] message limit (1000) reached. This message will no longer print.
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+This is a real fault of the flow, not of the analysis. ``cts_prepare.tcl``
+restores the rows of the gaps for the tree, with taps, but the grid's M1
+rails were drawn at the floorplan, when those rows did not exist. Every cell
+in the restored rows (the gaps' taps, and the clock, delay, hold and repair
+buffers placed there) has no supply. Of the first 1,000 warnings, 194 name
+gap taps, 33 hold buffers and 6 delay buffers. The restored rows need their
+own rails, drawn when they are made, before the tree; that has not been done
+yet.
+
+The project's checks were run on this final database as it stands, knowing
+that its route is incomplete and its gap cells unpowered:
+
+==========================  ================================================
+check                       result
+==========================  ================================================
+``scan-shift``, top         PASS: 25 chains, 31,154 flops, the longest 1,297,
+                            in 219 s
+``slvt``                    PASS: ``mnd_top`` 6.9%, ``mnd_ink`` 15.9%
+``flat-timing``             FAIL: func at SS -26.1 ps setup (``sts_valid``),
+                            -28.4 ps hold (``scan_in[4]``); func at FF
+                            +193.2 ps setup, +6.7 ps hold; shift fails by
+                            10 ns on ``rst_n`` to ``reg_ack``
+==========================  ================================================
+
+The flat run also shows the clock across both levels. At SS the mean arrival
+over all 31,095 registers is 754.4 ps; the top's registers arrive at 698 to
+784 ps and the partitions' at 689 to 803 ps, and the ingress and egress banks
+are within 8.2 ps of the mean. At FF the top's registers are 14 to 23 ps
+earlier than the partitions' (mean 422.4 ps against 436.4 to 445.5 ps), as
+the chains' scaling predicts, and the ingress bank is 26.0 ps early against
+the flat mean.
+
+In shift mode ``rst_n`` is timed as an input of ``clk`` and reaches the
+``reg_clk`` output ``reg_ack`` through the core reset's scan bypass, under
+the 1 ns crossing bound: -10,048 ps at SS. This is the path that the flow's
+own mode cuts from ``scan_mode`` (see `top_place_1 <top_place_1.rst>`_), and
+sign-off's shift mode will find it too, so the shift constraints need an
+exception with its reason for it.
+
+Not run: the rest of the route, the top's hand-off views, the power figures
+and IR maps on a routed top, and ``signoff run`` on the top in full.
