@@ -103,6 +103,10 @@ check                       result
 ``scan-shift``, top         PASS: 25 chains, 31,154 flops, the longest 1,297,
                             in 219 s
 ``slvt``                    PASS: ``mnd_top`` 6.9%, ``mnd_ink`` 15.9%
+``power-figures``           PASS: full load 118.5 mW, idle 16.3 mW, black-only
+                            32.2 mW; idle standard cells 15.0% of full load
+                            (13.57 of 90.72 mW), black-only 27.2% (estimates,
+                            on the SRAMs' typical views)
 ``flat-timing``             FAIL: func at SS -26.1 ps setup (``sts_valid``),
                             -28.4 ps hold (``scan_in[4]``); func at FF
                             +193.2 ps setup, +6.7 ps hold; shift fails by
@@ -124,5 +128,7 @@ own mode cuts from ``scan_mode`` (see `top_place_1 <top_place_1.rst>`_), and
 sign-off's shift mode will find it too, so the shift constraints need an
 exception with its reason for it.
 
-Not run: the rest of the route, the top's hand-off views, the power figures
-and IR maps on a routed top, and ``signoff run`` on the top in full.
+The power figures come from this route's extracted netlists with gate-level
+activity of the three bench runs, so they will move once the route is
+complete. Not run: the rest of the route, the top's hand-off views, the IR
+maps at the top, and ``signoff run`` on the top in full.
