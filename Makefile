@@ -237,7 +237,7 @@ SIGNOFF_STEPS := step-ink step-top step-flat-timing step-power step-ir step-slvt
 signoff-build:
 	$(MAKE) --no-print-directory ink-gds ink-views
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-check top-cts top-grt top-route \
-		top-final top-gds top-views TOP_CORES=$(SIGNOFF_CORES)
+		top-eco top-final top-gds top-views TOP_CORES=$(SIGNOFF_CORES)
 
 # The top's levels check reads the partition's own run, and the IR maps
 # take the full-load powers of the power figures.

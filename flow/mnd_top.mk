@@ -126,16 +126,25 @@ top-clean:
 # gets eight threads whatever TOP_CORES says, so that its results repeat.
 TOP_ROUTE_ORFS = $(TOP_ORFS) NUM_CORES=8
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-views
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views
 
 top-cts:
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
+# The repair at global route keeps a setup margin. The path from the merge
+# to the map queue crosses the die in one cycle and lost 45 ps once routed.
 top-grt:
-	$(TOP_ROUTE_ORFS) do-5_1_grt
+	$(TOP_ROUTE_ORFS) SETUP_SLACK_MARGIN=20 do-5_1_grt
 
+# The router's own result is kept as 5_2_routed.odb, from which the repair
+# round on the routed database (eco.tcl) starts each time it runs.
 top-route:
-	$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ROUTE_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_routed.odb
+
+top-eco:
+	$(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mnd_top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # M8 and M9 carry only the supply, and the platform gives them no resistance,
 # which stops the final report's drop analysis (PSM-0021).

@@ -134,3 +134,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Repair round on the routed database (eco.tcl)
+export ECO_SETUP_MARGIN = 10

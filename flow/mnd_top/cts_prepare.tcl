@@ -101,6 +101,49 @@ foreach box $top_plan(gap_keepouts) {
 }
 puts "cts: $restored gap rows restored with $taps taps"
 
+# Abutting rows joined into one
+# pdngen gives each row's rail pair its own M1-M2 via array, and where two
+# rows abut it keeps only one of the two arrays, since their end cuts are too
+# close. The rail of the other row then reached the grid only along M1, 20 um
+# and more, which dropped 4.9% at full load in the west lane's mouth.
+set levels {}
+foreach row [$block getRows] {
+  dict lappend levels [lindex [$row getOrigin] 1] $row
+}
+set joined 0
+dict for {row_y rows} $levels {
+  set rows [lsort -command { apply {{a b} {
+    expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}
+  }} } $rows]
+  set run [list [lindex $rows 0]]
+  foreach row [concat [lrange $rows 1 end] {{}}] {
+    set last [lindex $run end]
+    if {$row ne {} && [[$last getBBox] xMax] == [lindex [$row getOrigin] 0]
+        && [[$last getSite] getName] eq [[$row getSite] getName]
+        && [$last getOrient] eq [$row getOrient]} {
+      lappend run $row
+      continue
+    }
+    if {[llength $run] > 1} {
+      set first [lindex $run 0]
+      set name [$first getName]
+      set site [$first getSite]
+      set orient [$first getOrient]
+      set start [lindex [$first getOrigin] 0]
+      set end [[$last getBBox] xMax]
+      foreach old $run {
+        odb::dbRow_destroy $old
+      }
+      set site_width [$site getWidth]
+      odb::dbRow_create $block $name $site $start $row_y $orient HORIZONTAL \
+        [expr {($end - $start) / $site_width}] $site_width
+      incr joined [expr {[llength $run] - 1}]
+    }
+    set run [list $row]
+  }
+}
+puts "cts: $joined abutting rows joined to their neighbours"
+
 # Grid again, with rails on the restored rows
 # The rails were drawn at the floorplan, when the gaps had no rows.
 foreach net_name {VDD VSS} {

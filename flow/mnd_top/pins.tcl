@@ -37,5 +37,32 @@ lassign $top_plan(west_lane) lane_x lane_width
 set strip_east [expr { $lane_x + $lane_width }]
 set_io_pin_constraint -region bottom:0-$strip_east -pin_names [ports_matching {reg_*}]
 
+# Stretches of the west and east edges beside the M6 supply straps
+# The straps run to the die's edge. A pin on the next track lay 20 nm from
+# one, which the router could never mend. Once the grid is drawn, each strap
+# is kept 0.1 um clear of pins.
+set clearance 0.1
+set excludes {}
+set die_west [$die xMin]
+set die_east [$die xMax]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set low [expr {[ord::dbu_to_microns [$box yMin]] - $clearance}]
+      set high [expr {[ord::dbu_to_microns [$box yMax]] + $clearance}]
+      if {[$box xMin] == $die_west} {
+        lappend excludes -exclude left:$low-$high
+      }
+      if {[$box xMax] == $die_east} {
+        lappend excludes -exclude right:$low-$high
+      }
+    }
+  }
+}
+puts "pins: [expr {[llength $excludes] / 2}] edge stretches kept clear of the M6 straps"
+
 # The pix_ pins cross the SRAM column on M6, which the SRAMs leave free
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 4 -min_distance_in_tracks {*}$excludes
