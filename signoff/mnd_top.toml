@@ -27,10 +27,10 @@ name = "shift"
 sdc = ["constraints/mnd_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_ink*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop but the synchronisers becomes a scan flop after synthesis, and the chains are stitched after global placement"
+reason = "every flop but the synchronisers becomes a scan flop after synthesis, and the chains are stitched after global placement; the west partitions' scan_in pins then take top flops where the RTL gives them the scan_in ports, and a partition reads scan_in only with scan_en high"
 
 [[crossing]]
 scheme = "reset"
@@ -52,12 +52,12 @@ reason = "outside pin, asserted asynchronously and released through its synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_q", "u_reg_core.done_q"]
+from = ["u_reg_port.req_level", "u_reg_core.done_level"]
 reason = "four-phase request and done levels of the register port"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata", "u_reg_core.rdata_q"]
+from = ["u_reg_port.req_write", "u_reg_port.req_addr", "u_reg_port.req_wdata", "u_reg_core.done_rdata"]
 reason = "request fields and read data, held stable from before their level rises until after it falls"
 
 [[macro]]

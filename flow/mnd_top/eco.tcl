@@ -85,8 +85,10 @@ foreach net [$block getNets] {
   set moved 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[lindex [dict get $before [$inst getName]] 0] ne [$inst getLocation]} {
+    set inst_name [$inst getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {![dict exists $before $inst_name]
+        || [dict get $before $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
       set moved 1
     }
   }

@@ -46,7 +46,11 @@ set excludes {}
 set die_west [$die xMin]
 set die_east [$die xMax]
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
         continue
