@@ -136,8 +136,8 @@ top-cts:
 top-grt:
 	$(TOP_ROUTE_ORFS) SETUP_SLACK_MARGIN=20 do-5_1_grt
 
-# The router's own result is kept as 5_2_routed.odb, from which the repair
-# round on the routed database (eco.tcl) starts each time it runs.
+# The router's own result is kept as 5_2_routed.odb, from which the
+# threshold-voltage swap on the routed database (eco.tcl) starts each time.
 top-route:
 	$(TOP_ROUTE_ORFS) do-5_2_route
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_routed.odb

@@ -135,5 +135,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Repair round on the routed database (eco.tcl)
+# Threshold-voltage swap on the routed database (eco.tcl)
 export ECO_SETUP_MARGIN = 10

@@ -1,8 +1,12 @@
-# Repair round on the routed top
-# The router's database is read with parasitics extracted from its wires.
-# Slew and setup are repaired against them, the new and changed cells are
-# legalised with every other cell held, and only the nets that changed are
-# routed again.
+# Threshold-voltage swap on the routed top
+# The kit's L, R and SL cells of one function and size share their layout
+# and differ only in the implant layer, so a swap to SL needs no new routing.
+# The cells on each path that misses setup against the extracted wires, and
+# the drivers of pins over the slew limit, are swapped to SL, while
+# placement and wires stay exactly as the router left them. A new cell or a
+# moved one would need the router again, and the router can't take up a
+# routed database here: on this design its first pass over the existing
+# wires reported a million markers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_routed.odb 5_1_grt.sdc
@@ -12,9 +16,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
-# A net that the repair changes is estimated from its global route, and
-# every other net keeps the parasitics extracted from its wires.
-estimate_parasitics -global_routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_routed.spef
@@ -28,100 +29,72 @@ proc report_state { label } {
 }
 report_state "routed"
 
-# Cells and connections before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# The SL twin of a logic cell, or nothing for an SL cell, a flop or a cell
+# of the clock tree
+set ::swapped {}
+proc swap_instance { inst } {
+  set master [$inst getMaster]
+  if {[$master isSequential]
+      || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
+    return 0
   }
-  dict set pins_before [$net getName] [lsort $pins]
-}
-
-# Repairs
-# Setup is repaired to a margin, since a repaired net is estimated again and
-# only measured once the router has drawn it.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Legalise the new and changed cells only
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-puts "eco: [llength $changed] cells new or resized"
-global_route -start_incremental
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Routes of every net whose pins changed or moved are dropped
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-    if {![dict exists $before $inst_name]
-        || [dict get $before $inst_name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      set moved 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
     }
   }
-  set name [$net getName]
-  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+  if {$twin eq "" || [get_property $twin dont_use]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $twin
+  lappend ::swapped [$inst getName]
+  return 1
+}
+
+# Setup: every cell of each path under the margin, worst paths first
+set margin $::env(ECO_SETUP_MARGIN)
+for {set round 1} {$round <= 20} {incr round} {
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL"} {
+        incr changed [swap_instance $inst]
+      }
     }
-    incr rerouted
+  }
+  report_state "round $round, $changed swapped"
+  if {$changed == 0} {
+    break
   }
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
 
-# Detailed route with the flow's own settings
-set arguments {}
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$arguments
-set iterations 0
-while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$arguments
-  incr iterations
+# Slew: the driver of each net with a pin over its limit
+sta::with_output_to_variable violators {
+  report_check_types -max_slew -violators
 }
-if {![design_is_routed]} {
-  error "the repaired design has unrouted nets"
+set drivers 0
+foreach line [split $violators \n] {
+  set name [lindex $line 0]
+  set pins [get_pins -quiet $name]
+  if {$pins eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL"} {
+      incr drivers [swap_instance $inst]
+    }
+  }
 }
+report_state "slew drivers, $drivers swapped"
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_repaired.spef
-read_spef $::env(RESULTS_DIR)/5_2_repaired.spef
-report_state "repaired"
+puts "eco: [llength $::swapped] cells swapped to SL"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -28,20 +28,22 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 \
 
 # M7 straps
 # Centre a VDD/VSS pair on the 5 um east lane, which is narrower than the
-# strap pitch. The partitions draw their supply through M7. On the database
-# of top_route_2, straps of 0.544 um here and 1.6 um on M8 left 2.15% of
-# drop at the west partitions' pins, against the top's 2.0% share, and
-# straps of 1.088 um and 2.0 um left 1.74%.
+# strap pitch.
 lassign $top_plan(east_lane) lane_x lane_width
 set m7_vdd [expr { $lane_x + $lane_width / 2 - 1.35 }]
-add_pdn_stripe -grid top -layer M7 -width 1.088 -spacing 1.612 -pitch 5.4 \
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 \
   -offset [expr { fmod($m7_vdd - $core_x, 5.4) }] -starts_with POWER -extend_to_boundary
 
 # M8 mesh and M9 straps under the bump columns
 # Offsets are strap centres, from the core's origin. Each bump column gets
 # three straps of its rail, 5 um apart, so that all three lie under a 16 um
-# bump.
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 \
+# bump. The partitions draw their supply through M7 and M8 from their M6
+# pins. With 1.6 um M8 straps every 10 um, the drop at the west partitions'
+# pins was 2.15% on the database of top_route_2, against the top's 2.0%
+# share. Straps of 1.5 um every 5 um, as close as the 1 um spacing of long
+# M8 edges allows, bring M8 twice as near every M7 strap. Wider M7 straps
+# helped as well, but took tracks from the west lane, which then overflowed.
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5 \
   -starts_with POWER -extend_to_boundary
 set bump_x $top_plan(bump_x)
 foreach net {VDD VSS} column [lrange $bump_x 0 1] {
