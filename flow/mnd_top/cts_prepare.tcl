@@ -145,10 +145,19 @@ dict for {row_y rows} $levels {
 puts "cts: $joined abutting rows joined to their neighbours"
 
 # Grid again, with rails on the restored rows
-# The rails were drawn at the floorplan, when the gaps had no rows.
+# The rails were drawn at the floorplan, when the gaps had no rows. The
+# supply pins go too: with the floorplan's pins still on the die's edge,
+# pdngen ended the M8 straps at the outer M9 straps and left the pins on the
+# east edge unconnected (PSM-0069).
 foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
   }
 }
 source $::env(TOP_PDN_TCL)

@@ -41,8 +41,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 \
 # pins. With 1.6 um M8 straps every 10 um, the drop at the west partitions'
 # pins was 2.15% on the database of top_route_2, against the top's 2.0%
 # share. Straps of 1.5 um every 5 um, as close as the 1 um spacing of long
-# M8 edges allows, bring M8 twice as near every M7 strap. Wider M7 straps
-# helped as well, but took tracks from the west lane, which then overflowed.
+# M8 edges allows, left 1.58% there. Wider M7 straps helped as well, but
+# took tracks from the west lane, which then overflowed.
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5 \
   -starts_with POWER -extend_to_boundary
 set bump_x $top_plan(bump_x)
