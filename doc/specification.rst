@@ -542,10 +542,19 @@ Power grid
 ----------
 
 The partition grid has M1 and M2 rails and M5 and M6 straps, with M6 straps as
-its power pins. The top adds M7 straps, and M8 and M9 meshes. VDD and VSS bumps
-stand at 50 um pitch on M9, the rails offset by half a pitch. The limit of 3%
-static drop at 1.25 times full-load power is 2.4% at full load, shared as 0.4%
-inside a partition and 2.0% at the top.
+its power pins. The top adds M7 straps (0.544 um every 5.4 um for each rail),
+an M8 mesh (1.5 um every 5 um for each rail) and M9 straps under the bump
+columns. VDD and VSS bumps stand at 50 um pitch on M9, the rails offset by
+half a pitch. The limit of 3% static drop at 1.25 times full-load power is
+2.4% at full load, shared as 0.4% inside a partition and 2.0% at the top.
+The partitions draw their supply through M7 and M8 from their M6 pins, so
+the dense M8 mesh sets the drop at their pins, where the top's drop is
+largest. Wider M7 straps would serve as well but take vertical tracks from
+the west lane.
+
+The rows that return in the gaps before the clock tree are joined to the
+rows they abut, because the grid generator gives each row its own M1 to M2
+via array and keeps only one of two arrays that meet end to end.
 
 Clock trees
 -----------
