@@ -96,5 +96,19 @@ foreach line [split $violators \n] {
 }
 report_state "slew drivers, $drivers swapped"
 
+# The swaps go into a fresh copy of the router's database, because
+# extraction drops the router's patches from the wires of this session.
+# Written back, those wires left 13,625 routing markers (minimum area and
+# corner spacing), and a via was missing from the GDS.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_2_routed.odb
+set routed_block [[$routed getChip] getBlock]
+foreach name $::swapped {
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster [[[$block findInst $name] getMaster] getName]]
+  if {![$inst swapMaster $master]} {
+    error "$name could not take [$master getName]"
+  }
+}
 puts "eco: [llength $::swapped] cells swapped to SL"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+odb::write_db $routed $::env(RESULTS_DIR)/5_2_route.odb
