@@ -79,6 +79,20 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
                 repair)
 `top_route_2`_  global       -1.0             n/a           +10.0      0                 n/a    n/a
                 route
+`top_eco_1`_    swap to SL   +11.8            0             +6.0       n/a               40     n/a
+                on the
+                capped
+                route
+`signoff_1`_    clock tree   -7.8             n/a           +6.6       n/a               n/a    n/a
+                (after
+                repair)
+`signoff_1`_    global       -0.1             -0.1          +8.9       0                 n/a    n/a
+                route
+`signoff_1`_    detailed     -29.4            -742.2        +5.4       0                 0      n/a
+                route
+`signoff_1`_    sign-off     +16.95           0             +5.41      0                 0      n/a
+                (after the
+                swap)
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -102,6 +116,8 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_cts_4: top_cts_4.rst
 .. _top_route_1: top_route_1.rst
 .. _top_route_2: top_route_2.rst
+.. _top_eco_1: top_eco_1.rst
+.. _signoff_1: signoff_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
