@@ -120,7 +120,8 @@ flow run.
      - serious
      - 0.4% inside a partition and 2.0% at the top, with wide M8 and M9
        straps.
-     - signoff's ``ir`` at both levels
+     - signoff's ``ir`` at both levels and the IR maps
+       (``runs/signoff_1.rst``)
    * - B4
      - Port banks balanced to each other sat 85 ps from the partitions' clock.
      - serious
@@ -179,9 +180,10 @@ flow run.
        except by the west partitions' scorer-setting pins, no rows in the
        column gap or where the gap meets the west lane, and a 21.49 um west
        lane bring the trial overflow from 24,631 to 23, with the partition's
-       ports as they are. The rows come back for the clock tree. The flow's
-       own global route after the tree is not run yet.
-     - ``runs/top_place_4.rst``, ``runs/top_place_6.rst``
+       ports as they are. The rows come back for the clock tree, and the
+       global route after it has no overflow.
+     - ``runs/top_place_4.rst``, ``runs/top_place_6.rst``,
+       ``runs/signoff_1.rst``
    * - T1
      - A 1,024-beat ordinary line followed at once by a closing line, both at
        one nozzle a column near the boundary and with coverage on every third
