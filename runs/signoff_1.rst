@@ -81,9 +81,11 @@ level      verdict         checks
 =========  ==============  ===============================================================
 mnd_ink    SIGNOFF OPEN    26 pass; mutants open (24 of 30, in pending); lock, frozen,
                            antenna, rebuilt, levels, goals and faults not applicable
-mnd_top    SIGNOFF FAIL    27 pass; levels open, since ``mnd_ink`` is open; record failed,
-                           because ``runs/signoff.csv`` had no row for the top yet; lock,
-                           frozen, antenna, rebuilt and faults not applicable
+mnd_top    SIGNOFF FAIL    in the make signoff run: 27 pass; levels open, since ``mnd_ink``
+                           is open; record failed, because ``runs/signoff.csv`` had no row
+                           for the top yet; lock, frozen, antenna, rebuilt and faults not
+                           applicable
+mnd_top    SIGNOFF OPEN    repeated with the figures recorded: 28 pass; levels open
 =========  ==============  ===============================================================
 
 Every check that the top had failed on the capped route of
@@ -109,9 +111,21 @@ at full load is 1.58% (VDD) and 1.02% (VSS) at the top against 2.0%, and
 The top's figures were then recorded from the same databases with
 ``signoff run signoff/mnd_top.toml --only
 bench,size,placement,constrained,exceptions,slack,power,routing --record``,
-in which those eight checks passed again. Sign-off reads the top's setup
-slack as +17.12 ps and its hold slack as +7.28 ps, and its full-load power,
-with each partition at the 46.46 mW of its own run, as 204.9 mW.
+in which those eight checks passed again, and the top's full ``signoff`` run
+was repeated on the same databases with the figures committed:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 2512 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN mnd_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels are therefore SIGNOFF OPEN: the partition on its mutant score,
+and the top only on its levels check, which waits for the partition. Sign-off
+reads the top's setup slack as +17.12 ps and its hold slack as +7.28 ps, and
+its full-load power, with each partition at the 46.46 mW of its own run, as
+204.9 mW.
 
 The run at 590267d, before the swap was written into a fresh database, had
 failed routing (13,625 markers of minimum area and corner spacing, with the
