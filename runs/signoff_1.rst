@@ -112,7 +112,7 @@ The top's figures were then recorded from the same databases with
 ``signoff run signoff/mnd_top.toml --only
 bench,size,placement,constrained,exceptions,slack,power,routing --record``,
 in which those eight checks passed again, and the top's full ``signoff`` run
-was repeated on the same databases with the figures committed:
+was repeated on the same databases at f896087, with the figures committed:
 
 .. code-block:: text
 
