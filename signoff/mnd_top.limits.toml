@@ -84,3 +84,7 @@ max = 1024
 [[goal]]
 figure = "bench_status_latency"
 max = 22
+
+[[goal]]
+figure = "die_area_um2"
+max = 117150
