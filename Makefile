@@ -212,8 +212,9 @@ ci:
 
 # sign-off
 # Both levels are built again from their sources to GDS, the partition
-# first, since the top reads its views. Then signoff runs at each level and
-# the project's own checks run on the final databases, three at a time. Each
+# first, since the top reads its views. The partition's signoff run then goes
+# on beside the top's build. Once the top is built, its signoff run and the
+# project's own checks run on the final databases, three at a time. Each
 # step runs whatever the others gave, and writes its outcome to
 # build/signoff/steps. The target lists them all, and fails if any failed
 # or if a level is not signed off.
@@ -229,22 +230,28 @@ define signoff_step
 	echo "$$outcome $${verdict:+($$verdict) }$(1): $(2)" > $(SIGNOFF_STEPS_DIR)/$(1).txt
 endef
 
-SIGNOFF_STEPS := step-ink step-top step-flat-timing step-power step-ir step-slvt step-scan-ink \
+SIGNOFF_STEPS := step-top step-flat-timing step-power step-ir step-slvt step-scan-ink \
 	step-scan-top step-four-state
 
-.PHONY: signoff signoff-build signoff-steps $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-build signoff-ink-build signoff-top-build signoff-steps step-ink $(SIGNOFF_STEPS)
 
-signoff-build:
+signoff-ink-build:
 	$(MAKE) --no-print-directory ink-gds ink-views
+
+signoff-top-build:
 	$(MAKE) --no-print-directory -j1 top-synth top-place top-check top-cts top-grt top-route \
 		top-eco top-final top-gds top-views TOP_CORES=$(SIGNOFF_CORES)
 
-# The top's levels check reads the partition's own run, and the IR maps
-# take the full-load powers of the power figures.
+signoff-build: signoff-ink-build
+	$(MAKE) --no-print-directory signoff-top-build
+
+# The top's levels check reads the partition's own run, which the signoff
+# target finishes first, and the IR maps take the full-load powers of the
+# power figures.
 step-ink:
 	$(call signoff_step,ink,signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES))
 
-step-top: step-ink
+step-top:
 	$(call signoff_step,top,signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES))
 
 step-flat-timing:
@@ -271,8 +278,10 @@ step-four-state:
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-signoff: signoff-build
+signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
+	$(MAKE) --no-print-directory signoff-ink-build
+	$(MAKE) --no-print-directory -j2 step-ink signoff-top-build
 	$(MAKE) --no-print-directory -j3 signoff-steps
 	cat $(SIGNOFF_STEPS_DIR)/*.txt | tee build/signoff/summary.txt
 	! grep -q -e '^failed' -e 'SIGNOFF OPEN' -e 'SIGNOFF PARTIAL' build/signoff/summary.txt

@@ -104,13 +104,15 @@ set_output_delay {*}$port -min 0 $port_out
 
 # scan_en and scan_mode change only between shift and capture, and sign-off
 # holds them constant in each mode. The flow leaves them free, so that the
-# shift paths through SI get hold repair, and cuts their own paths: scan_en
-# fans out to every scan flop, and before repair its net read -7.5 ns, which
-# timing-driven placement took as the worst path of the design. scan_mode
-# reaches reg_ack through the core reset select under the crossing's bound,
-# which no layout could meet.
+# shift paths through SI get hold repair, and bounds their own paths by one
+# shift period of the tester (10 ns), which is the least time between a
+# change of either and the next capture or shift edge. The bound takes over
+# from the crossing's 1 ns where scan_mode reaches reg_ack through the core
+# reset select, and it keeps the scan_en tree to every scan flop and clock
+# gate from being built for 1 GHz. Flat timing reports the latest arrival of
+# both at every scan flop and clock gate against it.
 if {$mode eq "flow"} {
-  set_false_path -from [get_ports {scan_en scan_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en scan_mode}]
 }
 
 # asynchronous resets

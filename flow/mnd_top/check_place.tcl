@@ -22,6 +22,40 @@ proc report_groups { stage } {
 }
 
 report_design_area
+
+# Top utilization
+# The top's own cells and SRAMs over the core less the block that the four
+# partitions and the channels between them take. The channels are bounded by
+# their own 12 um rule, so they count as neither free nor used.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set used 0.0
+set outline {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq "mnd_ink"} {
+    set box [$inst getBBox]
+    if {![llength $outline]} {
+      set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $outline x0 y0 x1 y1
+    set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    set used [expr {$used + $area}]
+  }
+}
+if {![llength $outline]} {
+  error "no mnd_ink instance in the placed top"
+}
+lassign $outline x0 y0 x1 y1
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set partition_block [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+puts [format "top utilization %.1f%%: %.0f um2 of cells and SRAMs over %.0f um2 (core %.0f um2 less %.0f um2 of partitions and channels)" \
+  [expr {100.0 * $used / ($core_area - $partition_block)}] $used [expr {$core_area - $partition_block}] \
+  $core_area $partition_block]
 estimate_parasitics -placement
 report_groups placement
 report_worst_slack -max -digits 1

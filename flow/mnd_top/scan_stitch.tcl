@@ -185,7 +185,26 @@ foreach chain $through {
   set west_count [llength $order]
 
   # partition exit, east flops, scan_out[k]
-  set order [walk [pin_location $exit] [dict get $segments $index east]]
+  # The flop nearest scan_out[k] is kept for the end of the chain, because
+  # func gives the port only half the period. The walk from the partition
+  # ends wherever its last flop lies, and that hop is a full cycle.
+  set flops [dict get $segments $index east]
+  if {[llength $flops]} {
+    lassign [port_location $out_term] px py
+    set nearest 0
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+      lassign [lindex $flops $i] inst fx fy
+      lassign [lindex $flops $nearest] inst nx ny
+      if {abs($fx - $px) + abs($fy - $py) < abs($nx - $px) + abs($ny - $py)} {
+        set nearest $i
+      }
+    }
+    set last [lindex $flops $nearest 0]
+    set order [walk [pin_location $exit] [lreplace $flops $nearest $nearest]]
+    lappend order $last
+  } else {
+    set order {}
+  }
   if {[llength $order]} {
     set out_net [$exit getNet]
     set exit_net [odb::dbNet_create $block "scan_exit_$index"]
