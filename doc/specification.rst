@@ -525,7 +525,15 @@ wires across the gap are straight. Inside a partition the lanes and scatter sit
 at the west end, and the two SRAM pairs further east, each pair mirrored about
 a shared logic lane. Partitions route on M1 to M6 and the top on M1 to M7; M8
 and M9 carry power only. Utilization starts at 54% at both levels, and the
-gaps between partitions are at most 12 um. The outlines are computed by the
+gaps between partitions are at most 12 um. A partition's utilization is its
+cells and SRAMs over its core. The top's is its own cells and SRAMs over its
+core less the block that the four partitions and the channels between them
+take, since the channels are bounded by their own 12 um rule and hold no
+rows at placement. The synthesised area gives the top 49.0% by this measure,
+and the placed top 53.3%, as the placement check prints it
+(`signoff_1 <../runs/signoff_1.rst>`_). The west lane is wider than 54%
+alone would need, because it also carries the ``pix_`` buses north and south
+to the partitions. The outlines are computed by the
 floorplan scripts from the synthesised area; the figures are in `Sizing`_.
 
 The map update queue is kept in a region made of the pocket between the map
@@ -609,24 +617,54 @@ Sizing
 ------
 
 The counts below come from the flow's synthesis of each level (ORFS, ASAP7,
-slow corner, LVT, RVT and SLVT cells, no adder map), before scan flops.
+slow corner, LVT, RVT and SLVT cells, no adder map), before scan flops, and
+from the placed and final databases of the clean build in
+`signoff_1 <../runs/signoff_1.rst>`_. Placed and final counts leave out taps,
+fillers and macros, and the final ones include the clock tree, hold and
+repair buffers.
 
-===================================  ==========  ======  ===========  ==========
-level                                estimate    cells   flops        run
-===================================  ==========  ======  ===========  ==========
-``mnd_ink``, ``LANES`` = 4           27,000      57,926  6,788        ink_place_1
-four pixel lanes of it                           8,556   312          ink_gp_1
-band-sum and statistic windows                   25,451  about 4,100  ink_gp_1
-``mnd_top``, partitions as blocks    16,000      21,159  3,913        top_place_1
-===================================  ==========  ======  ===========  ==========
+=================================  ========  ======  ===========  =======  =======  ===========
+level                              estimate  cells   flops        placed   final    run
+=================================  ========  ======  ===========  =======  =======  ===========
+``mnd_ink``, ``LANES`` = 4         27,000    57,926  6,788        57,106   69,209   ink_place_1
+four pixel lanes of it                       8,556   312                            ink_gp_1
+band-sum and statistic windows               25,451  about 4,100                    ink_gp_1
+``mnd_top``, partitions as blocks  16,000    21,159  3,913        21,912   25,733   top_place_1
+whole design                       124,000                        250,336  302,569  signoff_1
+=================================  ========  ======  ===========  =======  =======  ===========
 
-The partition is about twice the estimate, and the excess is the two banks of
-eight window entries, each holding a group's band sums and statistic, which
-the single-port SRAMs and the stage-3 read require (see `Band accumulator`_).
-Two lanes would save at most the lanes' share, about 4,300 cells, and would
-double the line time to 2,048 cycles against the 1,024 that the throughput
-requires, so ``LANES`` stays at 4. The locked size limit of the partition is
-54,000 cells, with synthesis allowed 1.5 times that.
+The design is about 2.4 times the planned 124,000 instances. The partition is
+about twice its estimate, and the excess is the two banks of eight window
+entries, each holding a group's band sums and statistic, which the
+single-port SRAMs and the stage-3 read require (see `Band accumulator`_). The
+locked size limit of the partition is 54,000 cells, with synthesis allowed 1.5
+times that.
+
+``LANES`` stays at 4 because of the power ratios, not the line time alone.
+Two lanes would save about 4,300 of the partition's 57,926 cells (the lanes'
+share, 8,556, less the cells that rebuild a beat from two halves) and would
+take a line in 2,048 cycles, which still meets the camera's 2,650. But full
+load is defined per cycle, and with two lanes each cycle carries half the
+pixels. In `signoff_1 <../runs/signoff_1.rst>`_ the standard cells draw
+90.6 mW at full load and 13.5 mW idle, so about 77 mW follows the pixels. With
+two lanes the full-load cells would draw about 13.5 + 77 / 2 = 52 mW, while
+idle power, which is the clock tree, the ungated registers and leakage, would
+hardly change. Idle would then be about 26% of full load against 15%. A
+black-only job does the same work per line with either width, so its power
+stays near its 32.1 mW, which is about 49% of a two-lane full load against
+40%. These two-lane figures are estimates scaled from the four-lane run, not
+measured.
+
+The outline goals follow from the frozen RTL at 54%. The partition's placed
+cells take 7,643 um2 and its four SRAMs 5,618 um2, so 54% gives 24,556 um2,
+and 1% for row and site rounding 24,802 um2. The goal is 25,400 um2, and the
+die as built is 187.1 x 132.3 um (24,755 um2). At the top, the four partition
+outlines and the channels between them as built (an 11.88 um row gap and a
+2.06 um column gap) take a block of 376.3 x 276.5 um (104,033 um2), and the
+top's own placed cells (3,209 um2) and SRAMs (3,160 um2) at 54% add
+11,794 um2. With 1% for rounding that is 116,986 um2, against a goal of
+117,150 um2. The die as built is 419.5 x 277.6 um (116,444 um2). All figures
+are from the placed databases of `signoff_1 <../runs/signoff_1.rst>`_.
 
 Timing budgets
 --------------
