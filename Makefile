@@ -219,6 +219,10 @@ ci:
 # build/signoff/steps. The target lists them all, and fails if any failed
 # or if a level is not signed off.
 SIGNOFF_CORES ?= 8
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures, and --release applies the release bars.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS_DIR := build/signoff/steps
 
 # Arguments: step name, command
@@ -249,10 +253,10 @@ signoff-build: signoff-ink-build
 # target finishes first, and the IR maps take the full-load powers of the
 # power figures.
 step-ink:
-	$(call signoff_step,ink,signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,ink,signoff run signoff/mnd_ink.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS))
 
 step-top:
-	$(call signoff_step,top,signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES))
+	$(call signoff_step,top,signoff run signoff/mnd_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS))
 
 step-flat-timing:
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
