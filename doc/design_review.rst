@@ -196,3 +196,18 @@ flow run.
        and first eight beats each advance at most 16 nozzles and the table is
        unchanged. The corrected bound is seven entries at any allocation.
      - ``window``, ``full_load`` (``line_cycles``)
+   * - P1
+     - In the idle window of the clean build's power figures each partition's
+       standard cells draw 2.58 mW, and the design's idle power is 14.9% of
+       full load against the 15% limit. About 400 flops of each band unit
+       (window tags, owners and states, read registers, valid pipeline,
+       status register, sweep counter) stood on the ungated tree and were
+       clocked every idle cycle.
+     - serious
+     - Three control gates in the band unit, enabled from a flop that
+       registers the stage 2 valid, the valid pipeline, pending write-backs
+       and statistic loads, and the sweep, so each gate opens a cycle ahead
+       of any change. See Clock gating in :doc:`specification`.
+     - every run of the top testbench, ``idle`` in particular, and the
+       four-state run. The power figures of the next clean build measure
+       the saving.
