@@ -188,6 +188,7 @@ ink-clean:
 # top level
 -include flow/mnd_top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # continuous integration
 CI_CHECKS ?= lock,design,bench,mutants,coverage
