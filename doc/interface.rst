@@ -54,20 +54,26 @@ stable while ``pix_valid`` is high and the beat is not yet accepted.
 
 * while the core is in reset, during the clearing sweep after it and while the
   table holding registers are loaded (about 260 cycles after ``rst_n`` rises);
-* for one cycle for each register access to the stitching table, and for a few
-  cycles to reload the holding registers after a table write while no line is
-  open;
+* for one cycle for each table access of the register port (a ``TABLE_HI``
+  write or a table read), and for a few cycles to reload the holding registers
+  after a table write while no line is open;
 * for four cycles after the last beat of a line shorter than 1,024 beats, and
   five if a table write arrived during that line;
 * for four cycles after the last beat of a 1,024-beat line, unless both ends
   of the line advance slowly enough for the next line to follow at once (the
   rule is under Band accumulator in :doc:`specification`);
 * while the map update queue holds 16 or more entries (the entry leaving in
-  the same cycle is not subtracted);
-* with ``LANES`` = 2, in the cycle after each accepted beat.
+  the same cycle is not subtracted).
 
 At full load (1,024-beat lines back to back at two columns a nozzle),
 ``pix_ready`` stays high and a line takes 1,024 cycles.
+
+The testbench checks in every run that no beat is accepted in reset or during
+the sweep, and the ``full_load`` run checks that its lines follow each other
+at once (its ``line_cycles`` figure). The other cycles in which ``pix_ready``
+is low are not counted by any run. The ``stalls``, ``short_lines``,
+``window`` and ``regs`` runs keep offering beats through them and check every
+status that results.
 
 Status stream
 ~~~~~~~~~~~~~
@@ -75,7 +81,8 @@ Status stream
 The status stream has no ready. A status cycle leaves ``sts_*`` exactly 14
 cycles after the cycle in which the beat that completes its nozzles was
 accepted. Within a closing line the nozzles arrive in increasing order, each
-exactly once.
+exactly once. Every run checks each status cycle against the reference model,
+its latency and the zero outputs between status cycles.
 
 Register port
 -------------
@@ -93,94 +100,179 @@ its clearing sweep, ``reg_ack`` rises at most 16 ``reg_clk`` cycles after
 Register map
 ------------
 
-Addresses are word addresses. An address that is not listed reads 0 and
-ignores writes; it is still acknowledged.
+Addresses are word addresses. ``i`` is the ink (0 cyan, 1 magenta, 2 yellow,
+3 black), ``w`` the table word (0 to 1,023) and ``m`` the map word (0 to
+255). Bits outside a register's range read 0 and ignore writes. An address
+that is not listed reads 0 and ignores writes, and it is still acknowledged.
+A write to a read-only register is acknowledged and has no effect.
 
-==============  =================  ====  ===============================================  ============
-address         name               acc   fields                                           reset
-==============  =================  ====  ===============================================  ============
-0x0000          ``ID``             RO    ``0x4D4E4401``
-0x0001          ``STATUS``         RO    bit 0 ``sweep``: clearing sweep or table reload
-                                         running; bit 1 ``line``: a line is open at the
-                                         ingress
-0x0002          ``COLUMNS``        RW    11:0 first weighted column, 27:16 last           0x0FFF0000
-                                         weighted column
-0x0100 + 16i    ``COEF[i]``        RW    7:0 ``cr``, 15:8 ``cg``, 23:16 ``cb``, signed    see below
-0x0101 + 16i    ``OFFSET[i]``      RW    19:0 ``off``, signed                             0x0FF00
-0x0102 + 16i    ``K[i]``           RW    7:0 ``k``                                        0x10
-0x0103 + 16i    ``H[i]``           RW    23:0 ``h``                                       0x010000
-0x1000 + 2w     ``TABLE_LO[w]``    RW    15:0 column ``4w``, 31:16 column ``4w+1``        not reset
-0x1001 + 2w     ``TABLE_HI[w]``    RW    15:0 column ``4w+2``, 31:16 column ``4w+3``      not reset
-0x2000 + w      ``MAP[w]``         RO    nozzle ``8w+j``, ink ``i`` at bit ``4j+i``       0
-==============  =================  ====  ===============================================  ============
+==============  ================  =====  ======  ==========  ============================================  ============================================
+address         name              bits   access  reset       fields                                        side effect
+==============  ================  =====  ======  ==========  ============================================  ============================================
+0x0000          ``ID``            31:0   RO      0x4D4E4401  design and revision                           none
+0x0001          ``STATUS``        1:0    RO      0x00000000  0 ``reload``: no beat is ready in the table   none
+                                                             holding registers, 1 ``line``: a line is
+                                                             open at the ingress
+0x0002          ``COLUMNS``       27:0   RW      0x0FFF0000  11:0 first weighted column, 27:16 last        taken by the ingress on each line's first
+                                                             weighted column                               beat
+0x0100          ``COEF[0]``       23:0   RW      0x000000C0  7:0 ``cr``, 15:8 ``cg``, 23:16 ``cb``, each   written to the shadow set and taken by the
+                                                             signed                                        partition on the next line's first beat
+0x0110          ``COEF[1]``       23:0   RW      0x0000C000  as ``COEF[0]``                                as ``COEF[0]``
+0x0120          ``COEF[2]``       23:0   RW      0x00C00000  as ``COEF[0]``                                as ``COEF[0]``
+0x0130          ``COEF[3]``       23:0   RW      0x00EBEBEB  as ``COEF[0]``                                as ``COEF[0]``
+0x0101 + 16i    ``OFFSET[i]``     19:0   RW      0x0000FF00  19:0 ``off``, signed                          as ``COEF[0]``
+0x0102 + 16i    ``K[i]``          7:0    RW      0x00000010  7:0 ``k``                                     as ``COEF[0]``
+0x0103 + 16i    ``H[i]``          23:0   RW      0x00010000  23:0 ``h``                                    as ``COEF[0]``
+0x1000 + 2w     ``TABLE_LO[w]``   31:0   RW      not reset   15:0 column ``4w``, 31:16 column ``4w+1``     a write loads the staging register only, a
+                                                                                                           read reads word ``w`` of the SRAM
+0x1001 + 2w     ``TABLE_HI[w]``   31:0   RW      not reset   15:0 column ``4w+2``, 31:16 column ``4w+3``   a write stores the staging register and the
+                                                                                                           data as word ``w``, a read reads word ``w``,
+                                                                                                           and either takes one table cycle
+0x2000 + m      ``MAP[m]``        31:0   RO      0x00000000  nozzle ``8m+j``, ink ``i`` at bit ``4j+i``    a read takes the map SRAM ahead of the map
+                                                                                                           updater
+==============  ================  =====  ======  ==========  ============================================  ============================================
 
-``i`` is the ink (0 cyan, 1 magenta, 2 yellow, 3 black) and ``w`` runs from 0
-to 1,023 for the table and 0 to 255 for the map. The reset coefficients are
-``cr`` = -64 for cyan, ``cg`` = -64 for magenta, ``cb`` = -64 for yellow and
--21 in all three channels for black, all others 0; each gives a density of
-about 255 minus a quarter of the absorbed channel. Unused bits read 0.
+The reset coefficients are ``cr`` = -64 for cyan, ``cg`` = -64 for magenta,
+``cb`` = -64 for yellow and -21 in all three channels for black, all others 0.
+Each gives a density of about 255 less a quarter of the absorbed channel.
+``ID`` holds 0x4D4E44 (``MND`` in ASCII) over the revision 0x01. Every
+register but the table is set to its reset value by ``rst_n``, and ``MAP`` is
+cleared by the sweep after it. ``reg_rst_n`` resets no register.
+
+``STATUS.reload`` is high while the read-ahead has no beat ready to offer:
+during the reload after a core reset or after a table write while no line is
+open, and for a few cycles after the last beat of a line shorter than 1,024
+beats. A host never reads it during the clearing sweep itself, because
+accesses wait for the sweep to end.
 
 Table access
 ~~~~~~~~~~~~
 
 The macros have no write mask, so a write of ``TABLE_LO`` goes to a staging
-register and a write of ``TABLE_HI`` writes the whole word: the staging register
-as columns ``4w`` and ``4w+1`` and the written data as ``4w+2`` and ``4w+3``.
-The staging register keeps the last ``TABLE_LO`` written, whatever its address.
-A read of either half reads the word from the SRAM. Each table access takes
-one core cycle in which ``pix_ready`` is low.
+register and a write of ``TABLE_HI`` writes the whole word: the staging
+register as columns ``4w`` and ``4w+1`` and the written data as ``4w+2`` and
+``4w+3``. The staging register keeps the last ``TABLE_LO`` written, whatever
+its address, and it cannot be read. A read of either half reads the word from
+the SRAM, so a ``TABLE_LO`` write shows in a read only once a ``TABLE_HI``
+write has stored it. A ``TABLE_HI`` write and a read of either half each take
+one table cycle, granted one core cycle ahead, and ``pix_ready`` is low in
+that cycle. A ``TABLE_LO`` write does not touch the SRAM and costs the stream
+nothing.
+
+The table is not cleared by either reset. After power-up it holds unknown
+data, so every word that the lines reach must be written before they are
+offered.
 
 Where requests meet
 -------------------
 
-=================================  ===========================================================
-resource and requests              outcome
-=================================  ===========================================================
-table word, write while no line    The holding registers are reloaded before ``pix_ready``
-is open                            rises, so the next line uses the new table from beat 0.
-table word, write during a line    Words already held keep their value; a word that the line
-                                   has not yet read takes the new value. Which beats of the
-                                   open line see the new word depends on the register port's
-                                   timing, so the order is free for that line.
-table word, read during a line     The read costs one cycle of ``pix_ready`` and never
-                                   disturbs the held words.
-map word, register read against    Reads take priority over the map updater. The read returns
-status update                      the word as stored; an update still in the queue may land
-                                   before or after it, so the order is free. The map is
-                                   complete 64 cycles after a closing line's last status.
-parameter write against a line     The write goes to the shadow set and is acknowledged at
-                                   once. A line uses the shadow set as it stood when its
-                                   first beat entered the partition, three or four cycles
-                                   after the beat was accepted. A write whose acknowledge
-                                   rose before the line's first beat was offered applies to
-                                   that line; one that is still open then applies to that
-                                   line or the next, and one whose request rises eight or
-                                   more cycles after the first beat was accepted applies to
-                                   the next line.
-``COLUMNS`` write against a line   Taken on the first beat of each line at the ingress, with
-                                   the same rule as a parameter.
-register access against ``rst_n``  ``reg_ack`` stays low while the core is in reset and during
-                                   the clearing sweep. A pending request is performed once
-                                   the sweep ends; a write performed before the reset keeps
-                                   its effect only for the table (all other registers reset).
-register access against            The ``reg_clk`` side returns to idle with ``reg_ack`` low. An
-``reg_rst_n``                      access whose request had reached the core may or may not be
-                                   performed; the stream runs on. A new access may start in
-                                   the first ``reg_clk`` cycle after ``reg_rst_n`` rises.
-=================================  ===========================================================
+The register port carries one transfer at a time, so two register accesses
+never meet. The table below gives the outcome wherever an access meets the
+stream, the updater or a reset. The last column names the testbench runs
+(``+test=`` of the top bench) that exercise the rule. Every run also checks
+the port's own rules throughout: ``reg_ack`` within 16 ``reg_clk`` cycles of
+a request outside reset and the sweep, ``reg_rdata`` held while ``reg_ack`` is
+high and 0 after a write, and ``reg_ack`` and ``pix_ready`` low while a reset
+behind them is asserted.
+
+==============================  ================================================================  ==============================
+resource and requests           outcome                                                           runs
+==============================  ================================================================  ==============================
+table word, write while no      The holding registers are reloaded from word 0 before             random, stalls, regs
+line is open                    ``pix_ready`` rises again, so the next line uses the new table
+                                from its first beat.
+
+table word, write during a      Words already read ahead keep their old value for the beat that   random (the outcome for the
+line                            uses them, and a word that the read-ahead has not reached yet     open lines is not observed)
+                                takes the new value. Which beats of the open line see the new
+                                word depends on the port's timing, so the order is free for that
+                                line. The read-ahead holds the words of up to six beats beyond
+                                the beat on offer, and after a 1,024-beat line it runs on into
+                                the next line's first words, so the first six beats of the next
+                                line can also see the old words. Every later line uses the new
+                                table.
+
+table SRAM, register access     The register access takes the SRAM cycle and the read-ahead       regs (table reads in mid-
+against the read-ahead          waits one cycle. ``pix_ready`` is low in that cycle, and the      line); the cycle of
+                                held words are never disturbed.                                   ``pix_ready`` is not counted
+                                                                                                  by any run
+
+``TABLE_LO`` staging register,  The last ``TABLE_LO`` write wins, whatever its word, and the      idle
+writes to different words       next ``TABLE_HI`` write stores it.
+
+map word, register read         The read takes the map SRAM first. It returns the word as         regs (map reads during a
+against a status update         stored, and an update still in the queue may land before or       closing line), every run (map
+                                after it, so the order is free. The map holds every status 64     compared after the stream
+                                cycles after a closing line's last status has left ``sts_*``.     drains)
+
+parameters of ink i, write      The write goes to the shadow set and is acknowledged at once. A   regs (writes in mid-line reach
+against a line                  line uses the shadow set as it stood when its first beat entered  the next line), every run
+                                the partition, three or four cycles after the beat was accepted.  (writes between lines); the
+                                A write whose acknowledge rose before the line's first beat was   free case is not exercised
+                                offered applies to that line. A write whose transfer is still
+                                open then applies to that line or the next, so the order is
+                                free. A write whose request rises eight or more cycles after the
+                                first beat was accepted applies to the next line.
+
+``COLUMNS``, write against a    Taken by the ingress on the first beat of each line, with the     regs (a write in mid-line
+line                            same rule as a parameter.                                         reaches the next line), random
+                                                                                                  (writes between lines); the
+                                                                                                  free case is not exercised
+
+any register, access against    ``reg_ack`` falls as soon as ``rst_n`` falls and stays low        reset_core (a reset in every
+``rst_n``                       through the reset and the clearing sweep. A request still held    third cycle of a transfer),
+                                by the host is performed once the sweep ends. A write that was    reset_both
+                                performed before the reset keeps its effect only in the table
+                                and the ``TABLE_LO`` staging register, since every other
+                                register is reset. A read performed again after the reset
+                                returns the value after the reset.
+
+any register, access against    ``reg_ack`` falls as soon as ``reg_rst_n`` falls and the          reset_reg (a reset in every
+``reg_rst_n``                   ``reg_clk`` side returns to idle. An access whose request had     second cycle of a transfer),
+                                reached the core may or may not be performed, and the stream      reset_both
+                                runs on.
+
+stream, against ``rst_n``       ``pix_ready`` falls as soon as ``rst_n`` falls. Beats, status     reset_core, reset_both (resets
+                                cycles and map updates in flight are lost, and the first status   in mid-line)
+                                after the reset belongs to a line offered after it.
+==============================  ================================================================  ==============================
 
 Resets
 ------
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at
-least 4 ``reg_clk`` cycles; each may be asserted at any time, alone or with the
-other. ``pix_ready`` falls as soon as ``rst_n`` falls, and ``reg_ack`` as soon
-as either reset falls, so no beat and no transfer is taken while the logic
-behind the port is in reset.
+Each reset may be asserted at any time, alone or with the other.
 
-A core reset alone clears the stream, the partitions, the parameters, the
-column range and the map, and leaves the register port's ``reg_clk`` side and
-the stitching table alone. The ``TABLE_LO`` staging register is not reset
-either, so a table write that the reset interrupts and that is performed again
-afterwards writes the same word. A register reset alone leaves the stream
-running.
+==============  ======================  ===================================================
+reset           minimum length          clears
+==============  ======================  ===================================================
+``rst_n``       16 ``clk`` cycles       the stream, the partitions, every register but the
+                                        table, the core side of the handshake, then the map
+                                        (clearing sweep)
+``reg_rst_n``   4 ``reg_clk`` cycles    the ``reg_clk`` side of the handshake
+==============  ======================  ===================================================
+
+Sixteen ``clk`` cycles cover the two synchroniser flops, the partitions' reset
+register, the clock-gate enable flops and one cycle of every stage. Four
+``reg_clk`` cycles cover the port's synchroniser and let the core see the
+request fall. ``pix_ready`` falls as soon as ``rst_n`` falls, and ``reg_ack``
+as soon as either reset falls, so no beat and no transfer is taken while the
+logic behind the port is in reset.
+
+After ``rst_n`` rises the core clears the band-sum, statistic and map SRAMs
+(256 cycles) and reloads the table holding registers. ``pix_ready`` rises
+after both, about 260 cycles after ``rst_n``. A transfer may start at any
+time, and one that starts in the first ``reg_clk`` cycle after ``rst_n`` rises
+is performed when the sweep ends. After ``reg_rst_n`` rises a transfer may
+start in the first ``reg_clk`` cycle, and it is acknowledged as usual. A
+register reset alone leaves the stream running.
+
+==============================================================  ===========================================
+rule                                                            runs
+==============================================================  ===========================================
+each reset at its minimum length, alone, in mid-line            reset_core, reset_reg
+both resets together at their minimum lengths                   reset_both
+a reset in each cycle of a transfer, from a random phase        reset_core, reset_reg, reset_both
+an access in the first cycle after ``rst_n`` rises              reset_core, reset_both
+an access in the first cycle after ``reg_rst_n`` rises          reset_reg
+no beat accepted during the sweep, ``reg_ack`` low during it    every run (checked by the bench throughout)
+==============================================================  ===========================================
