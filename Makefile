@@ -218,7 +218,7 @@ ci:
 # project's own checks run on the final databases, three at a time. Each
 # step runs whatever the others gave, and writes its outcome to
 # build/signoff/steps. The target lists them all, and fails if any failed
-# or if a level is not signed off.
+# or if a level is not signed off. The hand-off views are collected last.
 SIGNOFF_CORES ?= 8
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
@@ -288,5 +288,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-ink-build
 	$(MAKE) --no-print-directory -j2 step-ink signoff-top-build
 	$(MAKE) --no-print-directory -j3 signoff-steps
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff)
 	cat $(SIGNOFF_STEPS_DIR)/*.txt | tee build/signoff/summary.txt
 	! grep -q -e '^failed' -e 'SIGNOFF OPEN' -e 'SIGNOFF PARTIAL' build/signoff/summary.txt
