@@ -27,47 +27,27 @@
     "sync": true
   },
   "bench": {
-    "top": "mnd_tb",
+    "top": "mnd_ink_tb",
     "files": [
-      "rtl/mnd_reset_sync.sv",
-      "rtl/mnd_sync_bit.sv",
-      "rtl/mnd_reg_port.sv",
-      "rtl/mnd_reg_core.sv",
-      "rtl/mnd_sram_256x64.sv",
-      "rtl/mnd_sram_256x32.sv",
-      "rtl/mnd_table_banks.sv",
-      "rtl/mnd_table_ahead.sv",
-      "rtl/mnd_table_order.sv",
-      "rtl/mnd_table_clamp.sv",
-      "rtl/mnd_ingress.sv",
-      "rtl/mnd_top_sweep.sv",
-      "rtl/mnd_top_broadcast.sv",
-      "rtl/mnd_merge.sv",
-      "rtl/mnd_map_queue.sv",
-      "rtl/mnd_map_update.sv",
-      "rtl/mnd_top.sv",
-      "tb/mnd_tb.sv"
+      "tb/mnd_ink_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_ink0",
-    "seconds": 15,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=full_load",
-      "+test=black_only",
-      "+test=idle",
-      "+test=random",
+      "+test=window",
       "+test=edges",
-      "+test=stalls",
+      "+test=random",
       "+test=short_lines",
+      "+test=stalls",
       "+test=regs",
+      "+test=black_only",
       "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both",
-      "+test=window"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

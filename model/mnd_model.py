@@ -439,3 +439,114 @@ def simulate(table, parameters, columns, lines):
         for status in detector.run_line(beats, band_close):
             statuses.append((line, status))
     return statuses, detector.map_words()
+
+
+# Ink partition
+
+
+@dataclass
+class PartitionBeat:
+    """A beat at an ink partition's pix_ ports, in this ink's terms.
+
+    rgb[column] = (R, G, B); ref, cov, positions and weighted hold one value
+    a column. next_position is the next beat's clamped first position, None
+    on a line's last beat.
+    """
+
+    rgb: list
+    ref: list
+    cov: list
+    positions: list
+    weighted: list
+    next_position: int = None
+
+
+def partition_beats(beats, ink, positions, weighted):
+    """The beats of a line as one ink partition sees them."""
+    result = []
+    for index, beat in enumerate(beats):
+        first = BEAT_COLUMNS * index
+        last_beat = index == len(beats) - 1
+        result.append(PartitionBeat(
+            rgb=[tuple(beat.rgb[column]) for column in range(BEAT_COLUMNS)],
+            ref=list(beat.ref[ink]),
+            cov=list(beat.cov[ink]),
+            positions=list(positions[first:first + BEAT_COLUMNS]),
+            weighted=[bool(flag) for flag in weighted[first:first + BEAT_COLUMNS]],
+            next_position=None if last_beat else positions[first + BEAT_COLUMNS]))
+    return result
+
+
+def check_partition_line(beats):
+    """Raise if a line breaks the order that the ingress guarantees a partition."""
+    if not 1 <= len(beats) <= MAX_LINE_BEATS:
+        raise ValueError(f"a line has 1 to {MAX_LINE_BEATS} beats, not {len(beats)}")
+    previous = None
+    for index, beat in enumerate(beats):
+        for position in beat.positions:
+            if previous is not None and clamp_position(position, previous) != position:
+                raise ValueError(f"beat {index}: position {position:#06x} after {previous:#06x} is not clamped")
+            previous = position
+        if beat.next_position is not None:
+            if beat.next_position != clamp_position(beat.next_position, previous):
+                raise ValueError(f"beat {index}: next position {beat.next_position:#06x} is not clamped")
+            if index + 1 < len(beats) and beats[index + 1].positions[0] != beat.next_position:
+                raise ValueError(f"beat {index}: next position differs from the next beat's")
+    if beats[-1].next_position is not None:
+        raise ValueError("the last beat carries a next position")
+
+
+@dataclass
+class PartitionStatus:
+    beat: int
+    nozzle: int
+    count: int
+    alarms: int
+
+
+@dataclass
+class InkPartition:
+    """One ink's band sums, statistics and alarms, as mnd_ink keeps them."""
+
+    state: list = field(default_factory=lambda: [NozzleState() for _ in range(NOZZLES)])
+
+    def reset(self):
+        self.state = [NozzleState() for _ in range(NOZZLES)]
+
+    def run_line(self, parameters, beats, band_close):
+        """Process one line with one parameter set and return its status cycles.
+
+        Bit s of alarms is the alarm of nozzle nozzle+s; bits from count up are 0.
+        """
+        check_partition_line(beats)
+        statuses = []
+        for index, beat in enumerate(beats):
+            shares = []
+            for column in range(BEAT_COLUMNS):
+                density = ink_density(parameters, beat.rgb[column])
+                residual, weight = weighted_residual(density, beat.ref[column], beat.cov[column],
+                                                     beat.weighted[column])
+                shares.extend(scatter(beat.positions[column], residual, weight))
+            first_nozzle = nozzle_of(beat.positions[0])
+            for slot, (slot_residual, slot_weight) in enumerate(slot_sums(first_nozzle, shares)):
+                nozzle = first_nozzle + slot
+                if nozzle >= NOZZLES:
+                    continue
+                nozzle_state = self.state[nozzle]
+                nozzle_state.residual, nozzle_state.weight = add_band_sum(
+                    nozzle_state.residual, nozzle_state.weight, slot_residual, slot_weight)
+
+            last_beat = beat.next_position is None
+            nozzle, count = completed_nozzles(beat.positions, beat.next_position, last_beat)
+            if band_close and count > 0:
+                alarms = 0
+                for slot in range(count):
+                    nozzle_state = self.state[nozzle + slot]
+                    z = drift(nozzle_state.residual, nozzle_state.weight, parameters.k)
+                    nozzle_state.statistic = update_statistic(nozzle_state.statistic, z)
+                    nozzle_state.alarm = alarm_of(nozzle_state.statistic, parameters.h)
+                    nozzle_state.residual = 0
+                    nozzle_state.weight = 0
+                    alarms |= int(nozzle_state.alarm) << slot
+                statuses.append(PartitionStatus(index, nozzle, count, alarms))
+        return statuses
