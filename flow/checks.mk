@@ -21,11 +21,13 @@ scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_DESIGN) --partition $(SCAN_PARTITION) $(SCAN_ARGS)
 
 # Both levels' final netlists and SPEFs, the partition's read into each of
-# its four places. Each mode and corner is a session of its own.
+# its four places. Each mode and corner is a session of its own, and each
+# corner has one more with the partition as its Liberty view.
+FLAT_TIMING_OUT ?= build/checks/flat_timing
 FLAT_TIMING_ARGS ?=
 
 flat-timing:
-	python3 scripts/flat_timing.py $(FLAT_TIMING_ARGS)
+	python3 scripts/flat_timing.py --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
 
 # Full-load, idle and black-only windows of the top bench, simulated on the
 # final netlists. The full-load instance powers feed ir-maps.

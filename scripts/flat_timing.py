@@ -14,12 +14,23 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TOP_RESULTS = "build/mnd_top/results/asap7/mnd_top/base"
-INK_RESULTS = "build/mnd_ink/results/asap7/mnd_ink/base"
+TOP_RESULTS = "mnd_top/results/asap7/mnd_top/base"
+INK_RESULTS = "mnd_ink/results/asap7/mnd_ink/base"
 PARTITIONS = ("u_ink0", "u_ink1", "u_ink2", "u_ink3")
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 SKEW_LIMIT_PS = 30.0
+
+# scan_en and scan_mode change only between shift and capture, on the
+# tester's 10 ns shift clock.
+SCAN_BOUND_PS = 10000.0
+
+# A view that is off by more than half an SS gate delay has lost a wire, a
+# buffer or a slew dependence, and its error is then a third of the setup
+# uncertainty and more than the hold uncertainty.
+MODEL_TOLERANCE_PS = 10.0
+INPUT_GROUPS = ("pix_", "cfg_", "nbr_")
+OUTPUT_GROUPS = ("fwd_", "sts_")
 
 # estimate_parasitics writes this date into every SPEF it makes.
 ESTIMATE_DATE = '*DATE "11:11:11 Fri 11 11, 1111"'
@@ -59,13 +70,13 @@ def check_spef(path, design, allow_estimate):
         fail(f"{path} holds wires estimated from placement, not extracted ones")
 
 
-def run_session(mode, corner, files, out, timeout):
-    folder = out / f"{mode}_{corner}"
+def run_session(mode, corner, files, out, timeout, view=None):
+    folder = out / (f"model_{corner}" if view else f"{mode}_{corner}")
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.iterdir():
         stale.unlink()
     environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder),
-                       FLAT_PARTITIONS=" ".join(PARTITIONS), **files)
+                       FLAT_PARTITIONS=" ".join(PARTITIONS), FLAT_VIEW=view or "", **files)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = ["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
     log = folder / "sta.log"
@@ -80,7 +91,7 @@ def run_session(mode, corner, files, out, timeout):
     return folder, result.stdout + result.stderr, None
 
 
-def read_session(folder, text):
+def read_session(folder, text, required):
     """Figures of one session; raises ValueError on anything it can't account for."""
     figures = {}
     units = {}
@@ -105,11 +116,13 @@ def read_session(folder, text):
         raise ValueError(f"{len(strange)} lines of sta not understood")
     if units.get("time") != "1ps":
         raise ValueError(f"time unit {units.get('time')}, not 1ps")
-    missing = [name for name in (*RESULT, "parasitics", "ports", "arrival", "done") if name not in figures]
+    missing = [name for name in (*RESULT, *required, "done") if name not in figures]
     if missing:
         raise ValueError(f"no {', '.join(missing)} in the log")
 
     rows = []
+    if "arrival" not in required:
+        return figures, rows
     with open(folder / "arrival.tsv") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             try:
@@ -128,12 +141,188 @@ def spread(values):
     return min(values), statistics.fmean(values), max(values)
 
 
+def number(text):
+    value = float(text)
+    return value if math.isfinite(value) else None
+
+
+def scan_bound(folder, name, groups):
+    """Latest arrival of scan_en and scan_mode against the shift period, as problems."""
+    problems = []
+    arrivals = {}
+    with open(folder / "scan_bound.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            arrivals.setdefault(row["port"], []).append((row["pin"], row["arrival_ps"]))
+    for port in ("scan_en", "scan_mode"):
+        rows = arrivals.get(port, [])
+        report = (folder / f"scan_bound_{port}.rpt").read_text()
+        match = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]?\s*input external delay", report, re.M)
+        if match is None:
+            problems.append(f"{name}: no input delay of {port} in scan_bound_{port}.rpt")
+            continue
+        input_delay, launch = float(match.group(1)), float(match.group(2))
+        bound = SCAN_BOUND_PS - input_delay
+        untimed = [pin for pin, arrival in rows if arrival == "-"]
+        timed = [(float(arrival) - launch, pin) for pin, arrival in rows if arrival != "-"]
+        counts = {group: 0 for group in groups}
+        for _, pin in timed:
+            counts[next((group for group in groups[1:] if pin.startswith(group + "/")), groups[0])] += 1
+        shown = ", ".join(f"{group} {count:,}" for group, count in counts.items() if count)
+        if not timed:
+            problems.append(f"{name}: no pin timed from {port}")
+            print(f"    {port:9} 0 pins")
+            continue
+        delay, pin = max(timed)
+        print(f"    {port:9} {len(timed):6,} pins ({shown}), latest {delay:7.1f} ps at {pin}, "
+              f"bound {bound:.0f} ps, margin {bound - delay:+.1f} ps")
+        if untimed:
+            problems.append(f"{name}: {len(untimed)} pins with no path from {port}, such as {untimed[0]}")
+        if port == "scan_en":
+            absent = [group for group, count in counts.items() if count == 0]
+            if absent:
+                problems.append(f"{name}: no scan_en pins in {', '.join(absent)}")
+        late = [item for item in timed if item[0] > bound]
+        if late:
+            problems.append(f"{name}: {len(late)} pins late from {port}, worst {delay:.1f} ps at {pin} "
+                            f"against {bound:.0f}")
+    return problems
+
+
+def read_pins(folder):
+    """{(pin, key): [row, ...]} from a session's pins.tsv."""
+    probes = {}
+    with open(folder / "pins.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            probes.setdefault((row["pin"], row["key"]), []).append(row)
+    if not probes:
+        raise ValueError(f"{folder.name}/pins.tsv is empty")
+    return probes
+
+
+def pin_times(direction, rows):
+    """Required (inputs) or arrival (outputs) at a pin, {(check, edge): ps}."""
+    times = {}
+    for edge in ("rise", "fall"):
+        late, early = [], []
+        for row in rows:
+            a_max, a_min = number(row[f"a_max_{edge}"]), number(row[f"a_min_{edge}"])
+            s_max, s_min = number(row[f"s_max_{edge}"]), number(row[f"s_min_{edge}"])
+            if direction == "input":
+                if a_max is not None and s_max is not None:
+                    late.append(a_max + s_max)
+                if a_min is not None and s_min is not None:
+                    early.append(a_min - s_min)
+            else:
+                if a_max is not None:
+                    late.append(a_max)
+                if a_min is not None:
+                    early.append(a_min)
+        if direction == "input":
+            checks = (("setup", min(late) if late else None), ("hold", max(early) if early else None))
+        else:
+            checks = (("late", max(late) if late else None), ("early", min(early) if early else None))
+        for check, value in checks:
+            if value is not None:
+                times[(check, edge)] = value
+    return times
+
+
+def clock_tree_paths(liberty):
+    """(min, max) clock tree path of the view's clk pin, rising."""
+    text = Path(liberty).read_text()
+    found = {}
+    for side in ("min", "max"):
+        match = re.search(side + r"_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(\"([-\d.]+)\"\)", text)
+        if match is None:
+            raise ValueError(f"no {side}_clock_tree_path in {liberty}")
+        found[side] = float(match.group(1))
+    return found["min"], found["max"]
+
+
+def compare_model(corner, flat_folder, model_folder, liberty):
+    """Rows of the model table and problems, flat against the partition's Liberty."""
+    flat, model = read_pins(flat_folder), read_pins(model_folder)
+    worst = {}
+    problems = []
+    untimed = 0
+    for (pin, key), rows in sorted(flat.items()):
+        instance, port = pin.split("/", 1)
+        direction = rows[0]["direction"]
+        groups = INPUT_GROUPS if direction == "input" else OUTPUT_GROUPS
+        group = next((group for group in groups if port.startswith(group)), None)
+        if group is None:
+            continue
+        lookup = (pin, pin) if direction == "input" else (pin, key)
+        if lookup not in model:
+            problems.append(f"{corner}: {pin} to {key} has no counterpart in the Liberty session")
+            continue
+        flat_times = pin_times(direction, rows)
+        model_times = pin_times(direction, model[lookup])
+        if not flat_times and not model_times:
+            untimed += 1
+            continue
+        if flat_times.keys() != model_times.keys():
+            problems.append(f"{corner}: {pin} is timed for {sorted(flat_times)} flat and "
+                            f"{sorted(model_times)} with the Liberty")
+            continue
+        for (check, edge), value in flat_times.items():
+            difference = value - model_times[(check, edge)]
+            entry = worst.setdefault((group + "*", check), [0, None, None])
+            entry[0] += 1
+            if entry[1] is None or abs(difference) > abs(entry[1]):
+                entry[1:] = [difference, pin if direction == "input" else f"{pin} at {key}"]
+
+    # clock insertion from the clk pin
+    tree_min, tree_max = clock_tree_paths(liberty)
+    registers = {}
+    with open(flat_folder / "arrival.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["group"] in PARTITIONS:
+                registers.setdefault(row["group"], []).append((float(row["early_ps"]), float(row["late_ps"])))
+    for instance in PARTITIONS:
+        pin_rows = flat.get((f"{instance}/clk", f"{instance}/clk"))
+        if not pin_rows or not registers.get(instance):
+            problems.append(f"{corner}: no clock arrivals for {instance}")
+            continue
+        early = min(float(row["a_min_rise"]) for row in pin_rows)
+        late = min(float(row["a_max_rise"]) for row in pin_rows)
+        values = registers[instance]
+        measured = {
+            "min": min(e for e, _ in values) - early,
+            "mean": statistics.fmean((e + l) / 2 for e, l in values) - (early + late) / 2,
+            "max": max(l for _, l in values) - late,
+        }
+        expected = {"min": tree_min, "mean": (tree_min + tree_max) / 2, "max": tree_max}
+        for check in ("min", "mean", "max"):
+            difference = measured[check] - expected[check]
+            entry = worst.setdefault(("clk", check), [0, None, None])
+            entry[0] += len(values)
+            if entry[1] is None or abs(difference) > abs(entry[1]):
+                entry[1:] = [difference, f"{instance} ({measured[check]:.1f} flat, {expected[check]:.1f} view)"]
+
+    rows = [(corner, group, check, count, difference, where)
+            for (group, check), (count, difference, where) in worst.items()]
+    order = [*(group + "*" for group in INPUT_GROUPS + OUTPUT_GROUPS), "clk"]
+    rows.sort(key=lambda row: (order.index(row[1]), row[2]))
+    for group in order:
+        if not any(row[1] == group for row in rows):
+            problems.append(f"{corner}: no {group} pins compared")
+    for row in rows:
+        if abs(row[4]) > MODEL_TOLERANCE_PS:
+            problems.append(f"{corner}: {row[1]} {row[2]} differs by {row[4]:+.1f} ps at {row[5]} "
+                            f"(at most {MODEL_TOLERANCE_PS:g})")
+    return rows, untimed, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build", help="folder that holds both levels' results")
     parser.add_argument("--top-netlist", default=f"{TOP_RESULTS}/6_final.v")
     parser.add_argument("--top-spef", default=f"{TOP_RESULTS}/6_final.spef")
     parser.add_argument("--ink-netlist", default=f"{INK_RESULTS}/6_final.v")
     parser.add_argument("--ink-spef", default=f"{INK_RESULTS}/6_final.spef")
+    parser.add_argument("--ink-liberty", default=f"{INK_RESULTS}/mnd_ink_{{corner}}.lib",
+                        help="the partition's view at each corner")
     parser.add_argument("--sdc", default="constraints/mnd_top.sdc")
     parser.add_argument("--estimated-top", action="store_true",
                         help="accept a top SPEF from estimate_parasitics; the run then fails whatever it finds")
@@ -145,34 +334,44 @@ def main():
     if shutil.which("sta") is None:
         fail("sta is not on PATH")
     files = {}
+    build = ROOT / args.build
     for key, path in (("FLAT_TOP_NETLIST", args.top_netlist), ("FLAT_TOP_SPEF", args.top_spef),
                       ("FLAT_INK_NETLIST", args.ink_netlist), ("FLAT_INK_SPEF", args.ink_spef),
+                      *((f"liberty_{corner}", args.ink_liberty.format(corner=corner)) for corner in CORNERS),
                       ("FLAT_SDC", args.sdc)):
-        path = ROOT / path
+        path = ROOT / path if key == "FLAT_SDC" else build / path
         if not path.is_file():
             fail(f"{os.path.relpath(path, ROOT)} does not exist")
         files[key] = str(path)
     check_spef(files["FLAT_TOP_SPEF"], "mnd_top", args.estimated_top)
     check_spef(files["FLAT_INK_SPEF"], "mnd_ink", False)
+    views = {corner: files.pop(f"liberty_{corner}") for corner in CORNERS}
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     print(f"flat-timing: {os.path.relpath(files['FLAT_TOP_NETLIST'], ROOT)} with "
           f"{os.path.relpath(files['FLAT_INK_NETLIST'], ROOT)} in {', '.join(PARTITIONS)}")
 
     # Sessions
-    sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+    sessions = [(mode, corner, None) for mode in MODES for corner in CORNERS]
+    sessions += [("func", corner, views[corner]) for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        done = list(pool.map(lambda session: run_session(*session, files, out, args.timeout), sessions))
+        done = list(pool.map(lambda session: run_session(*session[:2], files, out, args.timeout,
+                                                         session[2]), sessions))
 
     problems = []
     print(f"  {'mode':5} {'corner':6} {'setup WNS':>10} {'TNS':>12} {'hold WNS':>10} {'TNS':>12}  (ps)")
     arrivals = {}
     notes = set()
-    for (mode, corner), (folder, text, error) in zip(sessions, done):
-        name = f"{mode}/{corner}"
+    folders = {}
+    for (mode, corner, view), (folder, text, error) in zip(sessions, done):
+        name = f"model/{corner}" if view else f"{mode}/{corner}"
+        mode = "model" if view else mode
+        required = ["parasitics", "pins"] if view else ["parasitics", "ports", "arrival"]
+        if mode == "func":
+            required += ["pins", "scan_bound"]
         if error is None:
             try:
-                figures, rows = read_session(folder, text)
+                figures, rows = read_session(folder, text, required)
             except (OSError, KeyError, ValueError) as reason:
                 error = f"{reason}, see {os.path.relpath(folder, ROOT)}/sta.log"
         if error is not None:
@@ -184,10 +383,13 @@ def main():
         missing, unloaded, *examples = figures["parasitics"].split()
         if int(missing):
             problems.append(f"{name}: {missing} loaded nets without parasitics, such as {examples[0]}")
-        if figures["setup_wns"] < 0:
+        if figures["setup_wns"] < 0 and not view:
             problems.append(f"{name}: setup slack {figures['setup_wns']:.1f} ps")
-        if figures["hold_wns"] < 0:
+        if figures["hold_wns"] < 0 and not view:
             problems.append(f"{name}: hold slack {figures['hold_wns']:.1f} ps")
+        folders[name] = folder
+        if view:
+            continue
         arrivals[name] = rows
         count, *ports = figures["ports"].split()
         if int(count):
@@ -212,6 +414,48 @@ def main():
             if label.startswith("top ") and worst > SKEW_LIMIT_PS:
                 problems.append(f"{name}: {label} bank {worst:.1f} ps from the mean arrival "
                                 f"(at most {SKEW_LIMIT_PS:g})")
+
+    # scan_en and scan_mode against the shift period
+    for corner in CORNERS:
+        name = f"func/{corner}"
+        if name not in folders:
+            problems.append(f"{name}: no scan_en bound, the session did not finish")
+            continue
+        print(f"  scan_en and scan_mode bound, {name} (constants lifted)")
+        try:
+            problems += scan_bound(folders[name], name, ("top", *PARTITIONS))
+        except (OSError, KeyError, ValueError) as reason:
+            problems.append(f"{name}: scan bound not read, {reason}")
+
+    # partition timing model
+    table = []
+    for corner in CORNERS:
+        flat_name, model_name = f"func/{corner}", f"model/{corner}"
+        if flat_name not in folders or model_name not in folders:
+            problems.append(f"{corner}: no timing model comparison, a session did not finish")
+            continue
+        try:
+            rows, untimed, found = compare_model(corner, folders[flat_name], folders[model_name], views[corner])
+        except (OSError, KeyError, ValueError) as reason:
+            problems.append(f"{corner}: timing model comparison not read, {reason}")
+            continue
+        table += rows
+        problems += found
+        if untimed:
+            notes.add(f"{untimed} partition pins are constant in func at {corner} and are not compared")
+    if table:
+        with open(out / "model.tsv", "w") as handle:
+            handle.write("corner\tgroup\tcheck\tcompared\tlargest_ps\twhere\n")
+            for row in table:
+                handle.write("\t".join((*map(str, row[:4]), f"{row[4]:.1f}", row[5])) + "\n")
+        print(f"  partition view against flat, flat minus view (ps), tolerance {MODEL_TOLERANCE_PS:g}:")
+        print(f"    {'corner':6} {'group':6} {'check':6} {'compared':>8} {'largest':>8}  where")
+        for corner, group, check, count, difference, where in table:
+            print(f"    {corner:6} {group:6} {check:6} {count:8,} {difference:+8.1f}  {where}")
+        for corner in CORNERS:
+            largest = max((abs(row[4]) for row in table if row[0] == corner), default=None)
+            if largest is not None:
+                print(f"  an integrator timing against mnd_ink_{corner}.lib should allow {math.ceil(largest)} ps")
 
     for note in sorted(notes):
         print(f"  note: {note}")

@@ -22,7 +22,14 @@ foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 report_units
 
 # netlists
-read_verilog $::env(FLAT_INK_NETLIST)
+# With a view given, the partitions are its Liberty macro and only the top's
+# netlist and SPEF are read.
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : ""}]
+if {$view eq ""} {
+  read_verilog $::env(FLAT_INK_NETLIST)
+} else {
+  read_liberty $view
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design mnd_top
 
@@ -51,8 +58,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # parasitics
 # Read after the SDC, so that its loads are timed with the wires.
 read_spef $::env(FLAT_TOP_SPEF)
-foreach instance $partitions {
-  read_spef -path $instance $::env(FLAT_INK_SPEF)
+if {$view eq ""} {
+  foreach instance $partitions {
+    read_spef -path $instance $::env(FLAT_INK_SPEF)
+  }
 }
 report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 
@@ -88,6 +97,16 @@ report_checks -path_delay max -group_path_count 5 -format end > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $out/hold.rpt
 report_checks -path_delay max -digits 2 -fields {slew cap fanout} > $out/setup_path.rpt
 report_checks -path_delay min -digits 2 -fields {slew cap fanout} > $out/hold_path.rpt
+
+# partition pins
+source [file dirname [info script]]/flat_pins.tcl
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  puts "FLAT pins [write_partition_pins $partitions $out/pins.tsv]"
+}
+if {$view ne ""} {
+  puts "FLAT done"
+  exit
+}
 
 # port register banks
 # The banks are traced through every arc, so that they are the same in both
@@ -128,4 +147,39 @@ foreach pin $clock_pins {
 }
 close $table
 puts "FLAT arrival [llength $clock_pins] [dict size $banks]"
+
+# scan_en and scan_mode
+# Sign-off holds both constant, so their paths are timed here with the
+# constants lifted, after every other report of the session. Each pin gets
+# its latest arrival from its own port.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set test_pins [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend test_pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+  }
+  set mode_pins {}
+  foreach pin [get_fanout -from [get_ports scan_mode] -flat -endpoints_only -trace_arcs all] {
+    if {![$pin is_top_level_port]} {
+      lappend mode_pins $pin
+    }
+  }
+  set table [open $out/scan_bound.tsv w]
+  puts $table "port\tpin\tarrival_ps"
+  foreach {port targets} [list scan_en $test_pins scan_mode $mode_pins] {
+    set ends [find_timing_paths -from [get_ports $port] -to $targets -path_delay max \
+      -group_path_count [expr {[llength $targets] + 1}] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set seen [dict create]
+    foreach end $ends {
+      dict set seen [get_full_name [[$end vertex] pin]] [expr {[$end data_arrival_time] * 1e12}]
+    }
+    foreach pin $targets {
+      set name [get_full_name $pin]
+      puts $table [join [list $port $name [expr {[dict exists $seen $name] ? [dict get $seen $name] : "-"}]] \t]
+    }
+    report_checks -from [get_ports $port] -to $targets -path_delay max -digits 2 > $out/scan_bound_$port.rpt
+    puts "FLAT scan_bound $port [llength $targets] [dict size $seen]"
+  }
+  close $table
+}
 puts "FLAT done"
