@@ -734,3 +734,131 @@ BUFx2_ASAP7_75t_R, the clock by BUFx4_ASAP7_75t_R, and each output carries
 5 fF. The longest input path inside is the pass path from a ``pix_`` pin on
 the west edge to the pass register on the east edge, about 190 um, which must
 fit in 570 ps less the register's setup.
+
+Flat timing (``make flat-timing``) reads both levels' final netlists and
+SPEFs into one sta session for each mode and corner, with the partition in
+each of its four places, and also judges two things that sign-off does not.
+First, ``scan_en`` and ``scan_mode`` are constant in every sign-off mode, so
+at the end of each ``func`` session their constants are lifted. The latest
+arrival from ``scan_en`` is then taken at every scan flop's SE pin and every
+clock gate's SE pin of both levels, and from ``scan_mode`` at every register
+and gate it reaches. Counted from the port's launch (clock latency and input
+delay), each must fit in the 10 ns shift period less the port's input delay,
+which is 9.5 ns with the top's 500 ps. The check fails on a late pin, on a pin
+with no path and on a partition with no pins.
+
+Second, the partition's Liberty view is held against the flat design. At each
+corner one more session reads the top with ``mnd_ink`` as its view. The
+required time at each ``pix_``, ``cfg_`` and ``nbr_`` input (setup and hold)
+is compared, taken flat at the pin's first loads inside the partition, and so
+is the arrival at the loads of each ``fwd_`` and ``sts_`` output (clock to
+output, late and early). The flat clock insertion from ``clk`` to the
+partition's registers is compared with the view's shortest and longest clock
+tree path and with their midpoint, to which the top's tree is balanced. A
+difference over 10 ps fails. That is about half a gate delay at SS, a third of
+the setup uncertainty and more than the hold uncertainty, so an error above it
+means the view has lost a wire, a buffer or a slew dependence. The check
+writes the table to ``model.tsv`` and prints the largest difference at each
+corner as the margin that a top timed on the view should allow.
+
+Verification
+------------
+
+Partition testbench
+~~~~~~~~~~~~~~~~~~~
+
+``mnd_ink`` has a self-checking testbench of its own, ``tb/mnd_ink_tb.sv``,
+which drives the partition's ports alone and is its bench in sign-off, so its
+mutants, coverage and power come from it. The top's testbench reaches a
+partition only through the ingress, which leaves four idle cycles between
+lines and never shows a partition's own ``sts_alarm`` or ``fwd_`` ports, and
+the partition bench covers what that leaves out.
+
+Its runs are written by ``tests/gen_ink_cases.py`` into
+``tests/cases/ink_<run>/``. Most of them replay the top's runs as one ink
+partition sees them: each line's clamped positions, the next beat's first
+position, the column range as ``pix_weighted``, the ink's reference and
+coverage in the low half of ``pix_ref`` and ``pix_cov`` and the next ink's in
+the high half, and the ink's parameter set on ``cfg_``. Register accesses are
+left out, and a register reset never reaches a partition. The expected status
+comes from the model's ``InkPartition``, and the generator stops if it differs
+from the ink's share of the full model's status stream. A run replays its top
+run for two to four inks, with a core reset between them.
+
+The bench keeps to the inputs that the top can give a partition:
+
+=====================================  ==================================================================
+input                                  as driven
+=====================================  ==================================================================
+``pix_line_start``, ``pix_line_end``   low whenever ``pix_valid`` is low, as the broadcast register
+                                       drives them
+``pix_band_close``                     high on every beat of a closing line
+``pix_`` data without ``pix_valid``    random, and ``pix_next`` random on a line's last beat (held in
+                                       ``full_load``)
+``cfg_``                               the line's set in the cycle of its first beat, random in every
+                                       other cycle (held in ``full_load``)
+gap between lines                      4 idle cycles, none after a 1,024-beat line with slow ends (see
+                                       `Band accumulator`_), 1 after every 1,024-beat line in ``window``
+first beat after a reset               260 cycles after ``rst_n`` rises, the top's clearing sweep
+``rst_n``                              low for 16 cycles unless a run asks for more, changed after a
+                                       ``clk`` edge; from its second low cycle on, ``pix_valid`` and the
+                                       markers are random
+``nbr_alarm``                          random in every cycle (0 in ``full_load``)
+``fwd_en``                             fixed for a run, set before the power-up reset
+``scan_en``, ``scan_in``               low, random
+=====================================  ==================================================================
+
+The one idle cycle in ``window`` is the least that the partition needs: the
+bound at a line boundary is eight entries with one idle cycle (see
+`Band accumulator`_), and a bank holds eight.
+
+Every output is checked in every cycle once the power-up reset has acted:
+
+==================  ====================================================================================
+output              check
+==================  ====================================================================================
+``sts_valid``,      a status cycle exactly 10 cycles after the beat that completes its nozzles is on the
+``sts_nozzle``,     ``pix_`` ports (local stages 2 to 12), with the model's nozzle, count and alarms;
+``sts_count``,      ``sts_alarm`` bits from ``sts_count`` up are 0, and all four are 0 without
+``sts_alarm``       ``sts_valid``
+``sts_nbr``         ``nbr_alarm`` of the cycle before
+``fwd_*``           with ``fwd_en`` high, ``fwd_valid`` is ``pix_valid`` of the cycle before, a passed
+                    beat's markers and data follow it, with the high halves of ``pix_ref`` and ``pix_cov``
+                    in ``fwd_ref`` and ``fwd_cov``, and the markers are low without ``fwd_valid``; with
+                    ``fwd_en`` low, no ``fwd_`` output changes outside reset
+in reset            from the second cycle after ``rst_n`` is sampled low until the second cycle after it
+                    rises, every ``sts_`` output and ``fwd_valid`` are 0; statuses due in the first two
+                    cycles of a reset leave as usual, and later ones are dropped
+==================  ====================================================================================
+
+``scan_out`` is not checked, because the chains are stitched in the layout and
+the RTL drives it low.
+
+=================  ======================  ===========  ================================================
+run                inks replayed           ``fwd_en``   purpose
+=================  ======================  ===========  ================================================
+``full_load``      0                       high         power workload: the top's ``full_load`` as
+                                                        ``u_ink0`` sees it, window over the closing line
+``window``         1 (own run)             high         both banks filled to all eight entries, with h
+                                                        pinned on each closing line's statistic
+``edges``          2, 3, 0, 1              low          nozzle row ends, saturation, statistic ceiling,
+                                                        alarms above the count
+``random``         3, 0, 1, 2              low          random positions, coverage and parameters
+``short_lines``    1, 3, 0                 high         8- and 16-beat lines, groups claimed back
+``stalls``         0, 2, 3                 high         stalled beats and gaps in mid-line
+``regs``           2, 0                    low          parameters and column range changed between lines
+``black_only``     0, 3                    high         lines without coverage, then closing lines
+``reset_core``     3, 1                    low          resets in mid-line, in the sweep, and a beat in the
+                                                        first cycle allowed after each
+``reset_both``     1, 2                    high         resets at the least length from points in closing
+                                                        lines
+=================  ======================  ===========  ================================================
+
+The ``window`` run uses full-length lines whose first 12 and last 10 beats
+advance one nozzle a column, with only every third or fifth column covered. An
+ordinary line followed by a closing line one idle cycle later puts eight
+groups of one parity in flight at the boundary. A probe of both banks in RTL
+simulation, outside the bench, found entries 6 and 7 of each bank allocated
+10 to 14 times in the run. Each closing line has h on the statistic that most
+of its scored nozzles reach, one unit below it and at it by turns, so a sum or
+statistic lost in any entry flips alarms in one direction or the other.

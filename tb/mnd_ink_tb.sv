@@ -231,8 +231,8 @@ module mnd_ink_tb;
   int resets_applied = 0;
 
   // inputs of the last two cycles
-  logic rst_n_1 = 1'b0;
-  logic rst_n_2 = 1'b0;
+  logic rst_n_1 = 1'b1;
+  logic rst_n_2 = 1'b1;
   logic fwd_en_1;
   logic [4:0] nbr_alarm_1;
   logic pix_valid_1;
@@ -382,6 +382,9 @@ module mnd_ink_tb;
     logic next_rst_n;
     longint next_cycle;
 
+    // Outputs are judged once the power-up reset has reached them.
+    if (!rst_n_2)
+      checks_on = 1'b1;
     if (checks_on)
       check_outputs();
 
@@ -581,8 +584,7 @@ module mnd_ink_tb;
     // power-up reset
     reset_left = POWER_UP_RESET_CYCLES;
     reset_requested = 1'b1;
-    repeat (3) @(posedge clk);
-    checks_on = 1'b1;
+    @(posedge clk);
     while (reset_requested || reset_left > 0)
       @(posedge clk);
 

@@ -224,8 +224,8 @@ class TopReplay(PartitionCase):
     Segments are separated by a core reset of the least length.
     """
 
-    def __init__(self, name, segments, fwd_en, nbr):
-        super().__init__(name, segments[0][1], fwd_en, nbr)
+    def __init__(self, name, segments, fwd_en, nbr, full_line_pause=None):
+        super().__init__(name, segments[0][1], fwd_en, nbr, full_line_pause)
         for number, (top_name, ink) in enumerate(segments):
             if number > 0:
                 self.reset()
@@ -291,28 +291,44 @@ def window_positions(first):
     return positions
 
 
-class WindowRun(PartitionCase):
+class WindowRun(TopReplay):
     """Full-length lines whose ends run at one nozzle a column, one idle cycle apart.
 
     A bank holds eight entries, and with one idle cycle between lines the
     groups in flight at a line boundary can fill all eight. The ingress
     leaves four cycles there, so only a bench of the partition alone reaches
-    the last entries. Each closing line has h pinned on the statistic that
-    most of its nozzles reach, on alternate sides, so that a sum lost or
-    changed in any entry flips alarms.
+    the last entries. The run replays the top's window run with one idle
+    cycle after each full-length line, then lines of its own. Each of those
+    opens with a short line far along the row, whose groups take the first
+    entries of each bank and are never touched again. Each closing line has h
+    pinned on the statistic that most of its nozzles reach, on alternate
+    sides, so that a sum lost or changed in any entry flips alarms.
     """
 
     def __init__(self, name, ink, fwd_en, nbr, patterns):
-        super().__init__(name, ink, fwd_en, nbr, full_line_pause=1)
+        super().__init__(name, [("window", ink)], fwd_en, nbr, full_line_pause=1)
+        self.reset()
         self.config(CONFIG_JUNK, 1)
         self.parameters = copy.deepcopy(model.reset_parameters(ink))
         self.parameters.k = 4
         self.side = 0
         self.window_beats = {}
-        for first, period, phase, closes in patterns:
-            for close in closes:
-                self.window_line(first, period, phase, close)
+        for number, (first, period, phase, closes, step) in enumerate(patterns):
+            self.far_line(32 * (1000 + 40 * number) + 16)
+            for index, close in enumerate(closes):
+                self.window_line(first + step * index, period, phase, close)
             self.op(OP_DRAIN)
+
+    def far_line(self, first, count=8):
+        beats = []
+        for index in range(count):
+            values = [self.column_values(5) for _ in range(BEAT_COLUMNS)]
+            beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values], [15] * BEAT_COLUMNS,
+                                       [first + 32 * (BEAT_COLUMNS * index + column) for column in range(BEAT_COLUMNS)],
+                                       [True] * BEAT_COLUMNS))
+        for index in range(count - 1):
+            beats[index].next_position = beats[index + 1].positions[0]
+        self.line(beats, copy.deepcopy(self.parameters), False)
 
     def column_values(self, offset):
         """Camera values and a reference that differ by exactly offset density units."""
@@ -377,20 +393,28 @@ RUNS = {
     "reset_both": ([("reset_both", 1), ("reset_both", 2)], True, True),
 }
 
-# first position, coverage period and phase, closing flags of the lines.
-# An ordinary line followed by a closing line fills a bank at the boundary:
-# 16 and 272 start on an even group, 144 and 400 on an odd one.
+# First position, coverage period and phase, closing flags of the lines, and
+# the step in first position from one line to the next. An ordinary line
+# followed by a closing line fills a bank at the boundary: 16 and 272 start on
+# an even group, 144 and 400 on an odd one. A line ends 87 nozzles after its
+# first, so steps of 80 to 87 nozzles start each line on groups that the line
+# before still holds.
 ORDINARY_THEN_CLOSING = (False, True)
+NOZZLE = 32
 WINDOW_PATTERNS = [
-    (16, 3, 0, ORDINARY_THEN_CLOSING * 5),
-    (144, 3, 0, ORDINARY_THEN_CLOSING * 5),
-    (16, 5, 0, ORDINARY_THEN_CLOSING * 3),
-    (144, 5, 0, ORDINARY_THEN_CLOSING * 3),
-    (272, 3, 0, ORDINARY_THEN_CLOSING * 2),
-    (400, 3, 0, ORDINARY_THEN_CLOSING * 2),
-    (16, 3, 0, (True, True, False, True)),
-    (144, 3, 1, (False, True, True)),
-    (16, 1, 0, (False, True, True)),
+    (16, 3, 0, ORDINARY_THEN_CLOSING * 5, 0),
+    (144, 3, 0, ORDINARY_THEN_CLOSING * 5, 0),
+    (16, 5, 0, ORDINARY_THEN_CLOSING * 3, 0),
+    (144, 5, 0, ORDINARY_THEN_CLOSING * 3, 0),
+    (272, 3, 0, ORDINARY_THEN_CLOSING * 2, 0),
+    (400, 3, 0, ORDINARY_THEN_CLOSING * 2, 0),
+    (16, 3, 0, (True, True, False, True), 0),
+    (144, 3, 1, (False, True, True), 0),
+    (16, 1, 0, (False, True, True), 0),
+    (16, 3, 0, ORDINARY_THEN_CLOSING, 84 * NOZZLE),
+    (144, 3, 0, ORDINARY_THEN_CLOSING, 84 * NOZZLE),
+    (16, 3, 0, (False, True, True), 86 * NOZZLE),
+    (144, 3, 0, (False, True, True), 87 * NOZZLE),
 ]
 
 
