@@ -828,11 +828,16 @@ run                inks replayed           ``fwd_en``   purpose
                                                         lines
 =================  ======================  ===========  ================================================
 
-The ``window`` run uses full-length lines whose first 12 and last 10 beats
-advance one nozzle a column, with only every third or fifth column covered. An
-ordinary line followed by a closing line one idle cycle later puts eight
-groups of one parity in flight at the boundary. A probe of both banks in RTL
+The ``window`` run opens with the top's ``window`` run, given one idle cycle
+after each full-length line, and goes on with lines of its own. These are
+full-length lines whose first 12 and last 10 beats advance one nozzle a
+column, with only every third or fifth column covered. An ordinary line
+followed by a closing line one idle cycle later puts eight groups of one
+parity in flight at the boundary. In some patterns each line starts on groups
+that the line before still holds, and in others a full-length line stops
+after its first groups, which the fill has put in entries 6 and 7, and the
+next line starts on them while they are held. A probe of both banks in RTL
 simulation, outside the bench, found entries 6 and 7 of each bank allocated
-10 to 14 times in the run. Each closing line has h on the statistic that most
-of its scored nozzles reach, one unit below it and at it by turns, so a sum or
-statistic lost in any entry flips alarms in one direction or the other.
+10 to 23 times in the run. Each closing line has h on the statistic that most
+of its scored nozzles reach, one unit below it and at it by turns, so a sum
+or statistic lost in any entry flips alarms in one direction or the other.

@@ -49,6 +49,8 @@ LINE_PAUSE = 4
 SLOW_BEATS = 8
 SLOW_NOZZLES = 16
 
+NOZZLE = 32
+
 
 def slow_start(beats):
     return nozzle_of(beats[SLOW_BEATS - 1].positions[0]) - nozzle_of(beats[0].positions[0]) <= SLOW_NOZZLES
@@ -285,9 +287,9 @@ class TopReplay(PartitionCase):
 
 def window_positions(first):
     """One nozzle a column over the first 48 and the last 40 columns of a full-length line, held in between."""
-    positions = [first + 32 * column for column in range(48)]
+    positions = [first + NOZZLE * column for column in range(48)]
     positions += [positions[-1]] * (BEAT_COLUMNS * MAX_LINE_BEATS - 88)
-    positions += [positions[-1] + 32 * (column + 1) for column in range(40)]
+    positions += [positions[-1] + NOZZLE * (column + 1) for column in range(40)]
     return positions
 
 
@@ -298,14 +300,14 @@ class WindowRun(TopReplay):
     groups in flight at a line boundary can fill all eight. The ingress
     leaves four cycles there, so only a bench of the partition alone reaches
     the last entries. The run replays the top's window run with one idle
-    cycle after each full-length line, then lines of its own. Each of those
+    cycle after each full-length line, then lines of its own. Each pattern
     opens with a short line far along the row, whose groups take the first
     entries of each bank and are never touched again. Each closing line has h
     pinned on the statistic that most of its nozzles reach, on alternate
     sides, so that a sum lost or changed in any entry flips alarms.
     """
 
-    def __init__(self, name, ink, fwd_en, nbr, patterns):
+    def __init__(self, name, ink, fwd_en, nbr, patterns, held_patterns):
         super().__init__(name, [("window", ink)], fwd_en, nbr, full_line_pause=1)
         self.reset()
         self.config(CONFIG_JUNK, 1)
@@ -313,22 +315,26 @@ class WindowRun(TopReplay):
         self.parameters.k = 4
         self.side = 0
         self.window_beats = {}
-        for number, (first, period, phase, closes, step) in enumerate(patterns):
-            self.far_line(32 * (1000 + 40 * number) + 16)
+        number = 0
+        for first, period, phase, closes, step in patterns:
+            self.far_line(number)
+            number += 1
             for index, close in enumerate(closes):
                 self.window_line(first + step * index, period, phase, close)
             self.op(OP_DRAIN)
 
-    def far_line(self, first, count=8):
-        beats = []
-        for index in range(count):
-            values = [self.column_values(5) for _ in range(BEAT_COLUMNS)]
-            beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values], [15] * BEAT_COLUMNS,
-                                       [first + 32 * (BEAT_COLUMNS * index + column) for column in range(BEAT_COLUMNS)],
-                                       [True] * BEAT_COLUMNS))
-        for index in range(count - 1):
-            beats[index].next_position = beats[index + 1].positions[0]
-        self.line(beats, copy.deepcopy(self.parameters), False)
+        # A full-length line that stops after its first groups, which a fill
+        # has put in the last entries, and a short line that starts on them
+        # one idle cycle after it, while they are still held.
+        for first, held_first, ramp, held_close, flat, close in held_patterns:
+            self.far_line(number)
+            number += 1
+            self.window_line(first, 3, 0, False)
+            positions = [held_first + NOZZLE * min(column, BEAT_COLUMNS * ramp - 1)
+                         for column in range(BEAT_COLUMNS * MAX_LINE_BEATS)]
+            held = self.shaped_line(positions, held_close)
+            self.shaped_line([held + NOZZLE * max(column - BEAT_COLUMNS * flat, 0) for column in range(32)], close)
+            self.op(OP_DRAIN)
 
     def column_values(self, offset):
         """Camera values and a reference that differ by exactly offset density units."""
@@ -338,21 +344,36 @@ class WindowRun(TopReplay):
             if density + offset <= 255:
                 return rgb, density + offset
 
-    def window_line(self, first, period, phase, close, offset=5):
-        key = (first, period, phase, offset)
+    def shaped_beats(self, positions, coverage, offset=5):
+        beats = []
+        for index in range(len(positions) // BEAT_COLUMNS):
+            columns = range(BEAT_COLUMNS * index, BEAT_COLUMNS * index + BEAT_COLUMNS)
+            values = [self.column_values(offset) for _ in columns]
+            beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values],
+                                       [coverage(column) for column in columns],
+                                       [positions[column] for column in columns], [True] * BEAT_COLUMNS))
+        for index in range(len(beats) - 1):
+            beats[index].next_position = beats[index + 1].positions[0]
+        return beats
+
+    def shaped_line(self, positions, close, coverage=lambda column: 15):
+        beats = self.shaped_beats(positions, coverage)
+        parameters = copy.deepcopy(self.parameters)
+        if close:
+            parameters.h = self.pinned_h(beats)
+        self.line(beats, parameters, close)
+        return positions[-1]
+
+    def far_line(self, number):
+        first = NOZZLE * (1000 + 40 * number) + 16
+        self.shaped_line([first + NOZZLE * column for column in range(32)], False)
+
+    def window_line(self, first, period, phase, close):
+        key = (first, period, phase)
         if key not in self.window_beats:
-            positions = window_positions(first)
-            beats = []
-            high = []
-            for index in range(MAX_LINE_BEATS):
-                columns = range(BEAT_COLUMNS * index, BEAT_COLUMNS * index + BEAT_COLUMNS)
-                values = [self.column_values(offset) for _ in columns]
-                beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values],
-                                           [15 if column % period == phase else 0 for column in columns],
-                                           [positions[column] for column in columns], [True] * BEAT_COLUMNS))
-                high.append(([self.rng.getrandbits(8) for _ in columns], [self.rng.getrandbits(4) for _ in columns]))
-            for index in range(MAX_LINE_BEATS - 1):
-                beats[index].next_position = beats[index + 1].positions[0]
+            beats = self.shaped_beats(window_positions(first), lambda column: 15 if column % period == phase else 0)
+            high = [([self.rng.getrandbits(8) for _ in range(BEAT_COLUMNS)],
+                     [self.rng.getrandbits(4) for _ in range(BEAT_COLUMNS)]) for _ in beats]
             self.window_beats[key] = beats, high
         beats, high = self.window_beats[key]
         parameters = copy.deepcopy(self.parameters)
@@ -400,7 +421,6 @@ RUNS = {
 # first, so steps of 80 to 87 nozzles start each line on groups that the line
 # before still holds.
 ORDINARY_THEN_CLOSING = (False, True)
-NOZZLE = 32
 WINDOW_PATTERNS = [
     (16, 3, 0, ORDINARY_THEN_CLOSING * 5, 0),
     (144, 3, 0, ORDINARY_THEN_CLOSING * 5, 0),
@@ -418,9 +438,21 @@ WINDOW_PATTERNS = [
 ]
 
 
+# First position of the fill line, first position of the held line, its beats
+# at one nozzle a column, whether it closes, the short line's held beats and
+# whether it closes. A fill from 16 leaves the held line's last groups in
+# entries 6 and 7 of the odd bank, and one from 144 in the even bank.
+HELD_PATTERNS = [
+    (16, 144, 4, True, 3, True),
+    (16, 176, 4, False, 2, True),
+    (144, 272, 4, True, 3, True),
+    (144, 304, 4, True, 2, False),
+]
+
+
 def build(name):
     if name == "window":
-        return WindowRun("ink_window", 1, True, True, WINDOW_PATTERNS)
+        return WindowRun("ink_window", 1, True, True, WINDOW_PATTERNS, HELD_PATTERNS)
     segments, fwd_en, nbr = RUNS[name]
     return TopReplay(f"ink_{name}", segments, fwd_en, nbr)
 
