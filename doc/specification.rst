@@ -735,6 +735,32 @@ BUFx2_ASAP7_75t_R, the clock by BUFx4_ASAP7_75t_R, and each output carries
 the west edge to the pass register on the east edge, about 190 um, which must
 fit in 570 ps less the register's setup.
 
+Flat timing (``make flat-timing``) reads both levels' final netlists and
+SPEFs into one sta session for each mode and corner, with the partition in
+each of its four places, and also judges two things that sign-off does not.
+First, ``scan_en`` and ``scan_mode`` are constant in every sign-off mode, so
+at the end of each ``func`` session their constants are lifted. The latest
+arrival from ``scan_en`` is then taken at every scan flop's SE pin and every
+clock gate's SE pin of both levels, and from ``scan_mode`` at every register
+and gate it reaches. Counted from the port's launch (clock latency and input
+delay), each must fit in the 10 ns shift period less the port's input delay,
+which is 9.5 ns with the top's 500 ps. The check fails on a late pin, on a pin
+with no path and on a partition with no pins.
+
+Second, the partition's Liberty view is held against the flat design. At each
+corner one more session reads the top with ``mnd_ink`` as its view. The
+required time at each ``pix_``, ``cfg_`` and ``nbr_`` input (setup and hold)
+is compared, taken flat at the pin's first loads inside the partition, and so
+is the arrival at the loads of each ``fwd_`` and ``sts_`` output (clock to
+output, late and early). The flat clock insertion from ``clk`` to the
+partition's registers is compared with the view's shortest and longest clock
+tree path and with their midpoint, to which the top's tree is balanced. A
+difference over 10 ps fails. That is about half a gate delay at SS, a third of
+the setup uncertainty and more than the hold uncertainty, so an error above it
+means the view has lost a wire, a buffer or a slew dependence. The check
+writes the table to ``model.tsv`` and prints the largest difference at each
+corner as the margin that a top timed on the view should allow.
+
 Verification
 ------------
 
