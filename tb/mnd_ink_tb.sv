@@ -229,6 +229,7 @@ module mnd_ink_tb;
   int nbr_checked = 0;
   int fwd_checked = 0;
   int resets_applied = 0;
+  int beats_at_release = 0;
 
   // inputs of the last two cycles
   logic rst_n_1 = 1'b1;
@@ -446,6 +447,8 @@ module mnd_ink_tb;
       end else if (current_line >= 0) begin
         drive_beat(current_line, beat_index);
         push_status(current_line, beat_index, next_cycle + LATENCY);
+        if (next_cycle == release_cycle + SWEEP_CYCLES)
+          beats_at_release++;
         beats_offered++;
         beat_index++;
         if (beat_index == line_beats(current_line)) begin
@@ -590,8 +593,10 @@ module mnd_ink_tb;
 
     run_program();
     drain();
-    $display("%s: %0d beats offered, %0d status cycles, %0d passed beats and %0d neighbour alarms checked, %0d resets",
-             test_name, beats_offered, statuses_checked, fwd_checked, nbr_checked, resets_applied);
+    $display("%s: %0d beats offered, %0d status cycles, %0d passed beats and %0d neighbour alarms checked",
+             test_name, beats_offered, statuses_checked, fwd_checked, nbr_checked);
+    $display("%s: %0d resets, %0d of them followed by a beat in the first cycle allowed", test_name, resets_applied,
+             beats_at_release);
     $display("BENCH PASS");
     $finish;
   end
