@@ -1,6 +1,6 @@
 # Project checks that signoff does not make
 
-.PHONY: four-state slvt scan-shift flat-timing power-figures ir-maps
+.PHONY: four-state slvt scan-shift flat-timing power-figures scorer-srams ir-maps
 
 four-state:
 	python3 scripts/four_state.py
@@ -30,11 +30,17 @@ flat-timing:
 	python3 scripts/flat_timing.py --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
 
 # Full-load, idle and black-only windows of the top bench, simulated on the
-# final netlists. The full-load instance powers feed ir-maps.
+# final netlists. The full-load instance powers feed ir-maps. The full_load
+# and black_only runs are also watched whole for scorer SRAM accesses.
 POWER_ARGS ?=
 
 power-figures:
 	python3 scripts/power_figures.py $(POWER_ARGS)
+
+SCORER_DUMPS ?= build/checks/power/full_scorer.vcd build/checks/power/black_scorer.vcd
+
+scorer-srams:
+	python3 scripts/scorer_srams.py $(SCORER_DUMPS)
 
 IR_LEVELS ?= mnd_ink mnd_top
 IR_ARGS ?=

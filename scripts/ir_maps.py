@@ -231,13 +231,23 @@ def main():
         fail(f"{args.power} does not exist; run make power-figures first")
     if not summary.is_file() or summary.stat().st_mtime < power_table.stat().st_mtime:
         fail(f"{args.power} is not from a complete power-figures run")
-    final_top = json.loads(summary.read_text())["final_top"]
+    settings = json.loads(summary.read_text())
+    final_top = settings["final_top"]
+
+    # Full load is the band-closing line, the only one on which all sixteen
+    # partition SRAMs are active.
+    clocked = [name for name in settings["figures"]["full"]["enabled"] if name.split("/")[0] in PARTITIONS]
+    if len(clocked) != 16:
+        fail(f"{len(clocked)} of the 16 partition SRAMs clocked in the full-load window of {args.power}, "
+             "so it is not a band-closing line")
     powers = read_powers(power_table)
     copy, ink, totals = partition_powers(powers)
+    full_w = sum(MACRO_W.get(cell, watts) for cell, watts in powers.values())
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     print(f"ir-maps: {SCALE:g} times the full-load power of {os.path.relpath(power_table, ROOT)}, at {SUPPLY_V} V; "
           f"SRAMs at the specification's IR figures")
+    print(f"  full load {1e3 * full_w:.2f} mW, {1e3 * SCALE * full_w:.2f} mW for the maps")
 
     drops = {}
     problems = []
