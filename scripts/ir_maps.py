@@ -236,9 +236,12 @@ def main():
 
     # Full load is the band-closing line, the only one on which all sixteen
     # partition SRAMs are active.
-    clocked = [name for name in settings["figures"]["full"]["enabled"] if name.split("/")[0] in PARTITIONS]
+    figure = settings["figures"].get(power_table.parent.name)
+    if figure is None:
+        fail(f"{summary} has no figure for {args.power}")
+    clocked = [name for name in figure["enabled"] if name.split("/")[0] in PARTITIONS]
     if len(clocked) != 16:
-        fail(f"{len(clocked)} of the 16 partition SRAMs clocked in the full-load window of {args.power}, "
+        fail(f"{len(clocked)} of the 16 partition SRAMs clocked in the window of {args.power}, "
              "so it is not a band-closing line")
     powers = read_powers(power_table)
     copy, ink, totals = partition_powers(powers)
