@@ -560,6 +560,73 @@ They are restored, with their own rails and taps, before the clock tree, so
 that clock and repair buffers can stand on the straight lines to the
 partitions' ``clk`` pins.
 
+Power
+-----
+
+Power is read at the typical corner from a zero-delay gate-level simulation of
+both levels' final netlists, with their extracted parasitics and the activity
+of one bench run for each workload (``make power-figures``). The SRAM macros
+have typical-only Liberty, so every figure here is an estimate.
+
+Full load is the band-closing line of the ``full_load`` run, the 1,023 ns
+between its ``power_from_ns`` and ``power_to_ns`` figures. The run plays
+1,024-beat lines back to back at four columns a cycle with full coverage in
+every ink, and its fourth line closes the band. We take that line because it
+is the peak of the workload. The scorer runs only there, so it is the one line
+on which all sixteen partition SRAMs are active, and the grid must carry it.
+The idle and black-only figures are made the same way, by the same script at
+the same corner, over 6,000 ns of the ``idle`` run and over two line periods
+(5,300 ns) of the ``black_only`` run at the top line rate.
+
+==========  ============================  ==========  ==========  ==========  ==========================
+workload    window                        cells (mW)  SRAMs (mW)  total (mW)  against full load
+==========  ============================  ==========  ==========  ==========  ==========================
+full load   band-closing line, 1,023 ns   90.63       27.83       118.46      reference
+idle        6,000 ns without lines        13.51       2.71        16.22       cells, 14.9% (at most 15%)
+black only  two lines of 2,650 cycles     27.34       4.80        32.14       total, 27.1% (at most 40%)
+==========  ============================  ==========  ==========  ==========  ==========================
+
+These figures come from the databases of run ``signoff_1``. For IR analysis
+the SRAMs do not keep their Liberty figure. Each 256x128 counts 5 mW and each
+256x64 and 256x32 counts 3 mW, their power when accessed every cycle, so full
+load for the grid is 90.63 mW of cells and 95 mW of SRAMs, 185.65 mW in all,
+and the IR maps take 1.25 times that (232.06 mW). The ratios keep the Liberty
+figures on both sides, because the IR figures are ceilings that do not follow
+the access rate.
+
+Sign-off's power check reads 46.46 mW for ``mnd_ink`` and 204.9 mW for
+``mnd_top`` on the same run, and neither is full-load power. Sign-off adds its
+``macro_mw`` figures (the same 5 mW and 3 mW) to each macro's Liberty power,
+so every SRAM is counted twice. Without them the partition reads 26.46 mW, the
+figure of ``u_ink1`` in our run (``u_ink0`` 26.37 mW). At the top, sign-off
+takes each partition at that 46.46 mW, but the top's own cells over the whole
+258.5 us of the run. The lines take about 4 us of it, and the rest is the
+stitching table's programming over the register port and the map check, so
+the top's own part reads 4.09 mW against 15.18 mW on the band-closing line.
+
+=======================================  ===============  ====================
+part                                     sign-off (mW)    ``power-figures``,
+                                                          band-closing
+                                                          line (mW)
+=======================================  ===============  ====================
+four partitions, cells and SRAMs         105.82           103.28
+``macro_mw`` of the 16 partition SRAMs   80.00            none
+top's own cells and SRAMs                4.09             15.18
+``macro_mw`` of the 5 top SRAMs          15.00            none
+total                                    204.91           118.46
+=======================================  ===============  ====================
+
+Scorer SRAMs are selected and clocked only on band-closing lines.
+``make power-figures`` checks this on the final netlists over the whole
+``full_load`` and ``black_only`` runs, from the first assertion of ``rst_n``.
+No statistic SRAM of any partition may be selected at a ``clk`` edge or see an
+edge on its gated clock, except in reset and the clearing sweep (until
+``pix_ready`` first rises) and on a band-closing line, from the acceptance of
+its first beat to 22 cycles after its last. The 22 cycles are the latency
+limit, by which the line's last status has left, so its last write-back is
+over. In run ``signoff_1``'s netlists each statistic SRAM sees 512 clock edges
+on a band-closing line, the last of them 13 cycles after the line's last beat.
+
 Power grid
 ----------
 
