@@ -51,8 +51,8 @@ module power_harness;
   string watch_file;
   int watch = 0;
 
-  // $realtime within an expression comes out in whole nanoseconds under
-  // Verilator 5.046, so it is read into a variable first.
+  // Under Verilator 5.046, $realtime within an expression comes out in
+  // whole nanoseconds, so it is read into a variable first.
   function automatic longint picoseconds();
     real now;
     now = $realtime;
