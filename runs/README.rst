@@ -131,7 +131,9 @@ the hold figure is that of ideal clocks at the top.
 The placement checks of the flow and CI were also run once on broken inputs,
 to see each of them fail: `ink_checks_1 <ink_checks_1.rst>`_.
 The flat timing, power and IR scripts were run once on the placed top before
-it had a clock tree: `checks_dev_1 <checks_dev_1.rst>`_.
+it had a clock tree: `checks_dev_1 <checks_dev_1.rst>`_. The scorer SRAM
+check of the power figures was run once on bad dumps, and sign-off's power
+figures were compared with ours: `checks_dev_2 <checks_dev_2.rst>`_.
 The flat timing check's ``scan_en`` bound and its comparison of the
 partition's view with the flat design were run on the clean build, and once
 on bad inputs: `checks_dev_3 <checks_dev_3.rst>`_.
