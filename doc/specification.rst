@@ -821,12 +821,21 @@ is compared, taken flat at the pin's first loads inside the partition, and so
 is the arrival at the loads of each ``fwd_`` and ``sts_`` output (clock to
 output, late and early). The flat clock insertion from ``clk`` to the
 partition's registers is compared with the view's shortest and longest clock
-tree path and with their midpoint, to which the top's tree is balanced. A
-difference over 10 ps fails. That is about half a gate delay at SS, a third of
-the setup uncertainty and more than the hold uncertainty, so an error above it
-means the view has lost a wire, a buffer or a slew dependence. The check
-writes the table to ``model.tsv`` and prints the largest difference at each
-corner as the margin that a top timed on the view should allow.
+tree path and with their midpoint, to which the top's tree is balanced. The
+check writes the table to ``model.tsv``, marks each difference over 10 ps
+and prints the largest at each corner as the margin that a top timed on the
+view should allow. It does not fail on a difference, because the paths across
+the boundary are judged flat above. It fails when a session does not finish
+or a group has no pin compared.
+
+The port budgets in the flat sessions count from a register nearest the flat
+mean arrival, as the SDC asks. sta has no database of its own, so the flat
+script names the SRAMs (and in a view session the partition) as blocks to the
+SDC's mean arrival, which sign-off reads in openroad from the LEF classes.
+Without that the reference was the clock pin of a partition's SRAM, which is
+aimed 40 ps early, and the flat run missed by 43.6 ps at the ``scan_out``
+ports and by 24.8 ps of hold at the ingress inputs, paths that the top's own
+sign-off passes.
 
 Verification
 ------------

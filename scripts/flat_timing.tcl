@@ -37,7 +37,37 @@ link_design mnd_top
 # The tree is built at both levels, so the SDC's port budgets count from
 # the flat mean arrival.
 set ::clock_tree_built 1
+
+# The mean arrival leaves out every block, as sign-off does in openroad, by
+# asking the database for its block masters. sta has no database, and the
+# SRAMs' clock pins then counted as registers. One of them, aimed 40 ps
+# early, became the reference of every port budget, which put the input hold
+# and output setup budgets about 47 ps early. The one query that the mean
+# arrival makes is answered here with the SRAMs and, in a view session, the
+# partition.
+set blocks {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+if {$view ne ""} {
+  lappend blocks mnd_ink
+}
+namespace eval ::flat_blocks {
+  variable masters {}
+}
+foreach name $blocks {
+  proc ::flat_blocks::$name {method} "switch \$method [list isBlock {return 1} getName [list return $name]]"
+  lappend ::flat_blocks::masters ::flat_blocks::$name
+}
+proc ::flat_blocks::library {method} {
+  return $::flat_blocks::masters
+}
+namespace eval ::ord {}
+proc ::ord::get_db {} {
+  return ::flat_blocks::database
+}
+proc ::flat_blocks::database {method} {
+  return ::flat_blocks::library
+}
 read_sdc $::env(FLAT_SDC)
+puts "FLAT reference [join [lsort [array names ::clock_arrival::chosen]] { }]"
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
