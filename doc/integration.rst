@@ -209,12 +209,19 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
 (``signoff_1``: +17.12 ps setup and +7.28 ps hold at the top, +11.5 ps and
-+4.4 ps in the partition). Timing both levels flat in one session still misses
-in func at SS (``signoff_1``): the scan outputs by 43.6 ps of setup against
-their 500 ps budget, and the ingress inputs by 24.8 ps of hold, because the
-first flops behind them take the clock up to 19.8 ps after the flat mean. Until
-that is closed, the camera interface must hold ``pix_*`` for at least 25 ps
-after the clock edge, and ``scan_out`` can be sampled only at the shift rate.
++4.4 ps in the partition). Timed flat in one session, with the partition in
+each of its four places, the same databases meet every budget at both
+corners in both modes (+7.2 ps setup and +8.4 ps hold in func at SS,
+`checks_dev_3 <../runs/checks_dev_3.rst>`_).
+
+The partition's Liberty views hold single values at each pin, so they do
+not follow the slew that the top drives into a pin or the on-chip variation
+of the top's part of the clock path. Against the flat design they are off by
+up to 101 ps at SS (the ``cfg_`` setup requirement) and 61 ps at FF, and by
+up to 37 ps on an input's hold requirement (`checks_dev_3
+<../runs/checks_dev_3.rst>`_). A chip that times the top with the partition
+as its view should allow those margins on the partition's pins, or time the
+partitions flat as ``make flat-timing`` does.
 
 Resets
 ------
@@ -287,7 +294,6 @@ What was not checked
   top the partition was traced to its pins and not checked inside.
 * The flow's own ``make lvs`` cannot run as installed, because the ASAP7
   platform defines no KLayout LVS deck.
-* Flat timing across both levels misses in func at SS (see `Port budgets`_).
 * The partition's mutant score is 80% against 85%, which keeps both levels at
   SIGNOFF OPEN. ``signoff run --release`` was not run.
 * The top's utilisation is 36.5% against the 54% that the plan started from,
