@@ -204,10 +204,12 @@ flow run.
        status register, sweep counter) stood on the ungated tree and were
        clocked every idle cycle.
      - serious
-     - Three control gates in the band unit, enabled from a flop that
-       registers the stage 2 valid, the valid pipeline, pending write-backs
-       and statistic loads, and the sweep, so each gate opens a cycle ahead
-       of any change. See Clock gating in :doc:`specification`.
-     - every run of the top testbench, ``idle`` in particular, and the
-       four-state run. The power figures of the next clean build measure
-       the saving.
+     - None in this release. Three control gates in the band unit, enabled
+       a cycle ahead from the stage 2 valid, the valid pipeline, pending
+       write-backs and the sweep, passed every testbench run and kept the
+       gates shut through the idle run, but the partition built with them
+       missed sign-off on its pass registers (port skew 55 ps against 50,
+       hold -13.6 ps at FF, clock slew 98 ps at TT), so they were taken out
+       again. Idle stays within the limit with little margin.
+     - ``signoff_2`` (the attempt with the gates) and the power figures of
+       each clean build.

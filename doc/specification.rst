@@ -499,20 +499,6 @@ signals are never gated by coverage, so the four inks stay in step. The pass
 registers of the east partitions are never clocked, because ``fwd_en`` is tied
 low there.
 
-The band unit's control registers have gates of their own, one in the band
-unit (about 75 flops: the valid pipeline, stage 4 beat, status register and
-sweep counter) and one in each window bank (about 160 flops: entry tags,
-owners and states, the SRAM read and capture registers, and the enable flops
-of the entry gates). These registers change only while a beat is between
-stages 3 and 12, a write-back or statistic load is pending, or the clearing
-sweep runs. Their enable is the OR of those conditions and of the stage 2
-valid (the partition's ``pix_valid`` port), registered once. The stage 2 term
-is needed because the lookup claims window entries at the end of the cycle in
-which the beat reaches stage 3. In idle the three gates stay shut, where before
-about 400 flops of each partition were clocked every cycle. A reset that
-starts while they are shut reaches these registers one cycle after the rest,
-which the reset's minimum length already covers.
-
 Floorplan
 ---------
 
