@@ -93,6 +93,13 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 `signoff_1`_    sign-off     +16.95           0             +5.41      0                 0      n/a
                 (after the
                 swap)
+`signoff_2`_    sign-off     +12.5            0             -13.6      0                 0      8,600
+                of the
+                partition,
+                with gates
+`signoff_2`_    detailed     -48.5            -2,354.7      +5.5       0                 0      n/a
+                route, top
+`signoff_2`_    swap to SL   +14.6            0             +5.5       n/a               0      n/a
 ==============  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -118,6 +125,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_route_2: top_route_2.rst
 .. _top_eco_1: top_eco_1.rst
 .. _signoff_1: signoff_1.rst
+.. _signoff_2: signoff_2.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_

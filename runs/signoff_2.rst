@@ -1,0 +1,70 @@
+make signoff from a clean checkout, second round
+================================================
+
+This round follows `signoff_1 <signoff_1.rst>`_ with the changes since then:
+the outline goals in the limits, a bench of the partition alone as its main
+bench, the scorer SRAM check, ``scan_en`` and ``scan_mode`` bounded by the
+shift period in the top's flow mode, each east scan segment ending beside its
+``scan_out`` pin, the utilization measure of the top, and the flat timing
+reference. Each ``make signoff`` ran in a fresh clone beside the project's
+folder, so that the lock check compares, with ``SIGNOFF_ARGS=--record`` at
+eight threads.
+
+First attempt, with control gates in the band unit
+--------------------------------------------------
+
+The clone was taken at 690e753, which adds three clock gates to the band
+unit for idle power (design review P1). While the partition routed, the
+clone was brought forward to 19669be, whose changes touch the checks, the
+partition's bench and the documents only. The partition was built from
+synthesis:
+
+==========================  ==================  ==================
+partition                   signoff_1           first attempt
+==========================  ==================  ==================
+cells after synthesis       57,926              58,237
+clock gates                 55                  58
+delay buffers in the tree   439                 141
+clock drivers moved, twins  47, 20              72, 6
+detailed route              0 markers           0 markers, 5 iterations
+die                         187.1 x 132.3 um    187.0 x 132.8 um
+==========================  ==================  ==================
+
+The top's floorplan then stopped because the bumps had moved with the
+partition's outline, so ``signoff/mnd_top.bumps.toml`` was written again
+(7421605) and ``make signoff`` started once more in the same clone, with the
+partition up to date. The partition's sign-off failed on its pass registers,
+which ``signoff_1``'s partition had passed:
+
+.. code-block:: text
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 2 pins over; worst fwd_rgb[4]$_DFF_P_/D 0.3314 ns (at most 0.32)
+    FAIL  slack        32 of 36 items passed
+          fail hold/func/FF: -0.013598 ns (at least 0), pix_next[2] to fwd_next[2]$_DFF_P_/D; 12 of 14108 endpoints miss
+    FAIL  clocks       5 of 10 items passed
+          fail port_skew/func/SS/clk: 0.055394 ns (at most 0.05), fwd_weighted[0]$_DFF_P_/CLK at 0.4527, mean 0.3973
+          fail slew/func/TT: 98.453 ps (at most 60), fwd_valid$_DFF_P_/CLK; 15 of 6778 pins over
+    SIGNOFF FAIL mnd_ink (not signed off): 25 passed; failed: slack, clocks, electrical
+
+The mutants, the bench, equivalence, DRC, LVS, routing and IR passed. The
+cause is in the pass registers' tree below ``u_gate_pass``. With a new
+netlist the tree builder left ``fwd_valid`` and other pass registers on a
+mid-level buffer (``clkbuf_2_0__f_clk_pass``) with a long wire, where
+``signoff_1``'s tree gave them a leaf buffer of their own
+(``clkbuf_leaf_31_clk_pass``). ``grt_clock_drivers.tcl`` mends only leaf
+buffers, so it did not move that one. The pass group also arrived about
+14 ps later than before (port skew 41.9 ps in ``signoff_1``), which is what
+turned the pass path's hold of +4.4 ps at FF into a miss.
+
+The top was built on this partition to its views, and the run was then
+stopped before the checks, to leave the machine to the second attempt. Its detailed route ended
+with no marker after ten iterations (51 minutes), and the swap to SL took it
+from -48.5 ps to +14.6 ps of setup with 541 cells, at +5.5 ps of hold. The
+top's placement measured 53.2% utilization by the specification's measure.
+
+The gates were taken out again (e7d7f1c) and the bumps written back for the
+old outline (1006dbf), since the partition's RTL is then that of
+``signoff_1`` and builds to the same database. Mending the pass tree (a leaf
+buffer for every register on a mixed net, and less lag on the port gates)
+was not tried in this round.
