@@ -63,8 +63,23 @@ with no marker after ten iterations (51 minutes), and the swap to SL took it
 from -48.5 ps to +14.6 ps of setup with 541 cells, at +5.5 ps of hold. The
 top's placement measured 53.2% utilization by the specification's measure.
 
+The project's power figures were then run alone on these databases. The
+gates did what they were for: idle standard-cell power fell to 9.1% of full
+load, against 14.9% in ``signoff_1``, and every partition draws 1.77 mW idle
+instead of 3.10 mW. The scorer SRAM check passed on both workloads.
+
+.. code-block:: text
+
+      figure    total*     cells     SRAM*  u_ink0*  u_ink1*  u_ink2*  u_ink3*     top*  (mW)
+      full      118.18     90.36     27.83    26.14    26.24    24.66    25.87    15.27  21 SRAMs clocked
+      idle       10.93      8.22      2.71     1.77     1.77     1.77     1.77     3.84  0 SRAMs clocked
+      black      28.64     23.84      4.80     4.29     4.34     3.60     9.20     7.22  6 SRAMs clocked
+      idle / full, standard cells: 9.1% (at most 15%)
+      black-only / full*: 24.2% (at most 40%)
+
 The gates were taken out again (e7d7f1c) and the bumps written back for the
 old outline (1006dbf), since the partition's RTL is then that of
 ``signoff_1`` and builds to the same database. Mending the pass tree (a leaf
 buffer for every register on a mixed net, and less lag on the port gates)
-was not tried in this round.
+and then bringing the gates back is the next step. It was not tried in this
+round.
