@@ -1,12 +1,6 @@
 name,figure,value
-mnd_ink,bench_black_from_ns,232377
-mnd_ink,bench_black_to_ns,237677
-mnd_ink,bench_idle_from_ns,670
-mnd_ink,bench_idle_to_ns,6670
-mnd_ink,bench_line_cycles,1024
-mnd_ink,bench_power_from_ns,229162
-mnd_ink,bench_power_to_ns,230185
-mnd_ink,bench_status_latency,14
+mnd_ink,bench_power_from_ns,3353
+mnd_ink,bench_power_to_ns,4376
 mnd_ink,cell_area_um2,8595
 mnd_ink,core_area_um2,24410.9
 mnd_ink,die_area_um2,24754.7
@@ -14,7 +8,7 @@ mnd_ink,excepted_endpoints,0
 mnd_ink,exceptions,2
 mnd_ink,hold_slack_ns,0.004437
 mnd_ink,period_ns,1
-mnd_ink,power_mw,46.456
+mnd_ink,power_mw,46.4547
 mnd_ink,setup_slack_ns,0.011466
 mnd_ink,synth_cells,57926
 mnd_ink,timed_endpoints,28784

@@ -83,3 +83,45 @@ old outline (1006dbf), since the partition's RTL is then that of
 buffer for every register on a mixed net, and less lag on the port gates)
 and then bringing the gates back is the next step. It was not tried in this
 round.
+
+Second attempt, at 1006dbf
+--------------------------
+
+A fresh clone was taken at 1006dbf, with the band unit's RTL as in
+``signoff_1``. Its first ``make signoff`` lost the partition's detailed
+route at the third iteration, when the router (23.5 GB) and the first
+attempt's top route ran at once and the machine ran out of memory
+(``Command terminated by signal 9``). The first attempt was stopped, and
+``make signoff`` started again in the same clone, where the partition's
+stages up to global routing were up to date. The detailed route then ended
+with no marker after six iterations (25,322, 5,295, 4,586, 138, 8, 0).
+
+The partition builds to the same design as in ``signoff_1``: its tree step
+prints the same figures (-4.5 ps, -7.1 ps, +11.9 ps, 439 delay buffers), and
+its abstract LEF and its slow, typical and fast Liberty are identical, byte
+for byte, to those of ``signoff_1``'s clean build. Only the GDS differs, in
+its time stamps.
+
+The partition's sign-off ran beside the top's build and signs it off, with
+its own bench as the main bench:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 146 s
+    PASS  clocks       10 of 10 items passed, 392 s
+    PASS  drc          3 of 3 items passed, 727 s
+    PASS  mutants      2 of 2 items passed, 785 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=24755 ... power_mw=46.455 period_ns=1 setup_slack_ns=0.011466 hold_slack_ns=0.004437 ...
+    SIGNOFF PASS mnd_ink: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the partition passes, lock and the new outline goal among
+them. The record check is not applicable in a run that writes the figures.
+The partition's figures changed where its bench changed: the power window
+is now that of its own full-load run (3,353 to 4,376 ns), and the line time,
+latency, idle and black-only windows are no longer produced at this level.
+``runs/signoff.csv`` holds the figures of this run.
+
+The top's build on this partition, its sign-off and the project's checks
+had not finished when this record was written, and are not recorded here.
