@@ -10,11 +10,13 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. Both levels stand at SIGNOFF OPEN in run
-``signoff_1`` (the partition on its mutant score, the top on the partition),
-and the open items that matter here are listed under `What was not checked`_.
-Every figure below names the run it comes from. The views will be taken again
-from the next clean rebuild, whose figures can differ slightly.
+The block is not signed off. The partition is signed off in run
+``signoff_2``, rebuilt from a clean checkout into the same LEF and Liberty as
+in ``signoff_1``. The top stands at SIGNOFF OPEN in ``signoff_1``, open only
+on its levels check, which waited for the partition, and its rebuild on the
+signed-off partition has not been recorded yet. The open items that matter
+here are listed under `What was not checked`_. Every figure below names the
+run it comes from.
 
 Views
 -----
@@ -294,10 +296,10 @@ What was not checked
   top the partition was traced to its pins and not checked inside.
 * The flow's own ``make lvs`` cannot run as installed, because the ASAP7
   platform defines no KLayout LVS deck.
-* The partition's mutant score is 80% against 85%, which keeps both levels at
-  SIGNOFF OPEN. ``signoff run --release`` was not run.
-* The top's utilisation is 36.5% against the 54% that the plan started from,
-  because the row gap and channels count as free area (``top_place_6``).
+* ``signoff run --release`` was not run at either level.
+* The top's utilization is 49.0% from the synthesised area and 53.3% placed,
+  against the 54% that the plan started from, with the partitions and the
+  channels between them left out (``signoff_1``).
 * The SRAMs are typical-only, so power, IR drop and every timing path through
   a macro are estimates.
 
