@@ -123,5 +123,10 @@ is now that of its own full-load run (3,353 to 4,376 ns), and the line time,
 latency, idle and black-only windows are no longer produced at this level.
 ``runs/signoff.csv`` holds the figures of this run.
 
-The top's build on this partition, its sign-off and the project's checks
-had not finished when this record was written, and are not recorded here.
+The top was then built in the same clone on this partition. Its placement
+measured 53.3% utilization and +4.7 ps of setup, its scan stitch made 25
+chains with at most 167 top flops each, and its global route ended with no
+overflow at +20.58 ps of setup. These are the figures of a trial build of
+the top on ``signoff_1``'s identical partition views. The top's detailed
+route, sign-off and the project's checks had not finished when this record
+was written, and are not recorded here.
