@@ -8,14 +8,6 @@
 # where they are, since moving one shifts every register below it and undoes
 # the latency balance. A clock gate also stays, because its enable is timed,
 # and gets a buffer beside its registers instead.
-#
-# The builder centres a gate's tree on the box of all its registers. A few
-# pass registers that placement pulled west stretch that box over the whole
-# partition, so the branch points stand far from the east column and far
-# from the stragglers alike. Registers that such a branch buffer drives
-# directly get a leaf buffer of their own, and a leaf whose path runs out and
-# back again is fed by a chain of twins along the direct line instead. Both
-# keep the depth of the leaves beside them.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,6 +80,7 @@ proc outside {x y iterms} {
 
 # An instance centred on the mean of some pins, inside the core
 proc place_at_pins {inst iterms} {
+  set core [[ord::get_db_block] getCoreArea]
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
@@ -95,15 +88,9 @@ proc place_at_pins {inst iterms} {
     incr sum_x $x
     incr sum_y $y
   }
-  place_at $inst [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-}
-
-# An instance centred on a point, inside the core
-proc place_at {inst x y} {
-  set core [[ord::get_db_block] getCoreArea]
   set master [$inst getMaster]
-  set x [expr {round($x) - [$master getWidth] / 2}]
-  set y [expr {round($y) - [$master getHeight] / 2}]
+  set x [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
@@ -161,42 +148,33 @@ proc new_clock_net {name iterms} {
 }
 
 # tree nets, from the clock port down
-proc tree_nets {} {
-  set tree {}
-  set level [list [[[ord::get_db_block] findBTerm clk] getNet]]
-  while {[llength $level]} {
-    lappend tree {*}$level
-    set next {}
-    foreach net $level {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[is_gate $inst]} {
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend next [output_net $inst]
-          }
-        } elseif {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+set tree {}
+set level [list [[$block findBTerm clk] getNet]]
+while {[llength $level]} {
+  lappend tree {*}$level
+  set next {}
+  foreach net $level {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
           lappend next [output_net $inst]
         }
+      } elseif {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+        lappend next [output_net $inst]
       }
     }
-    set level $next
   }
-  return $tree
-}
-
-# Manhattan distance between two {x y} points
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+  set level $next
 }
 
 set moved 0
 set twins 0
 set buffered 0
-set split 0
-foreach net [tree_nets] {
+foreach net $tree {
   set driver_pin [$net getFirstOutput]
   if {$driver_pin eq "NULL"} {
     continue
@@ -206,7 +184,7 @@ foreach net [tree_nets] {
   # Dummy loads drive nothing and go where the driver goes.
   set sinks {}
   set dummies {}
-  set registers {}
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver_pin} {
       continue
@@ -217,23 +195,11 @@ foreach net [tree_nets] {
       continue
     }
     if {![is_repeater $inst] && ![is_gate $inst]} {
-      lappend registers $iterm
+      set leaf 1
     }
     lappend sinks $iterm
   }
-  if {![llength $registers]} {
-    continue
-  }
-
-  # registers beside branches
-  if {[llength $registers] < [llength $sinks]} {
-    foreach group [groups_of $registers $srams] {
-      set buffer [odb::dbInst_create $block $gate_buffer clock_leaf_$split]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect [new_clock_net clock_leaf_net_$split $group]
-      place_at_pins $buffer $group
-      incr split
-    }
+  if {!$leaf} {
     continue
   }
   lassign [pin_xy $driver_pin] driver_x driver_y
@@ -267,139 +233,7 @@ foreach net [tree_nets] {
     incr twins
   }
 }
-puts "clock drivers: $moved moved to their sinks, $twins twins, $buffered buffers after gates,\
-  $split leaf buffers for registers beside branches"
-
-# port registers
-set port_registers {}
-foreach pin [concat \
-    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-  if {![$pin is_top_level_port]} {
-    dict set port_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1
-  }
-}
-
-# Detours of port registers
-# A leaf's path from each buffer above it is compared with the direct
-# distance, up to the first gate. Where the longest saving is over 50 um,
-# twins of the buffers in between go on the direct line and the leaf moves
-# onto the last one. Leaves that share that buffer and lie within 40 um of
-# each other share a chain, and the chains below one buffer hang on a twin
-# beside it, so that their wires load none of the tree's own nets. Only
-# leaves of port registers below a gate are mended, since only those are held
-# to the mean arrival, and the ungated registers are balanced leaf by leaf in
-# cts_balance.tcl, which counts their detours in. A chain never starts on the
-# gate, whose ICGx1 drives a single buffer.
-set detour_limit [expr {50 * $dbu}]
-set share_reach [expr {40 * $dbu}]
-set chains {}
-foreach net [tree_nets] {
-  set driver_pin [$net getFirstOutput]
-  if {$driver_pin eq "NULL" || ![is_repeater [$driver_pin getInst]]} {
-    continue
-  }
-  set leaf [$driver_pin getInst]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![is_repeater $inst] && ![is_gate $inst] && [dict exists $port_registers [$inst getName]]} {
-      incr registers
-    }
-  }
-  if {!$registers} {
-    continue
-  }
-
-  set here [pin_xy [$leaf findITerm A]]
-  set path 0
-  set above {}
-  set best 0
-  set best_top ""
-  set input [[$leaf findITerm A] getNet]
-  set gated 0
-  while {[$input getFirstOutput] ne "NULL"} {
-    set upper [[$input getFirstOutput] getInst]
-    if {[is_gate $upper]} {
-      set gated 1
-      break
-    }
-    set upper_xy [pin_xy [$input getFirstOutput]]
-    set path [expr {$path + [distance $here $upper_xy]}]
-    set saving [expr {$path - [distance $upper_xy [pin_xy [$leaf findITerm A]]]}]
-    if {[llength $above] && $saving > $best} {
-      set best $saving
-      set best_top [list $upper $above]
-    }
-    set above [linsert $above 0 $upper]
-    set here [pin_xy [$upper findITerm A]]
-    set input [[$upper findITerm A] getNet]
-  }
-  if {!$gated || $best <= $detour_limit} {
-    continue
-  }
-
-  lassign $best_top top between
-  set leaf_xy [pin_xy [$leaf findITerm A]]
-  set joined 0
-  for {set i 0} {$i < [llength $chains]} {incr i} {
-    lassign [lindex $chains $i] chain_top chain_between chain_leaves
-    if {$chain_top eq $top && [distance [pin_xy [[lindex $chain_leaves 0] findITerm A]] $leaf_xy] < $share_reach} {
-      lset chains $i 2 [concat $chain_leaves [list $leaf]]
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    lappend chains [list $top $between [list $leaf]]
-  }
-  puts [format "clock detour: %s below %s, %.1f um saved" [$leaf getName] [$top getName] [expr {double($best) / $dbu}]]
-}
-
-set chain_twins 0
-set roots {}
-foreach chain $chains {
-  lassign $chain top between leaves
-  if {![dict exists $roots [$top getName]]} {
-    set root [odb::dbInst_create $block [$top getMaster] clock_chain_root_[dict size $roots]]
-    [$root findITerm A] connect [[$top findITerm A] getNet]
-    set root_net [odb::dbNet_create $block clock_chain_root_net_[dict size $roots]]
-    $root_net setSigType CLOCK
-    [$root findITerm Y] connect $root_net
-    place_at_pins $root [list [$top findITerm A]]
-    dict set roots [$top getName] $root_net
-  }
-  set inputs [lmap leaf $leaves {$leaf findITerm A}]
-  lassign [pin_xy [[output_net $top] getFirstOutput]] start_x start_y
-  set sum_x 0
-  set sum_y 0
-  foreach pin $inputs {
-    lassign [pin_xy $pin] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set end_x [expr {double($sum_x) / [llength $inputs]}]
-  set end_y [expr {double($sum_y) / [llength $inputs]}]
-
-  set feed [dict get $roots [$top getName]]
-  set step 0
-  foreach upper $between {
-    incr step
-    set twin [odb::dbInst_create $block [$upper getMaster] clock_chain_$chain_twins]
-    [$twin findITerm A] connect $feed
-    set fraction [expr {double($step) / [llength $between]}]
-    place_at $twin [expr {$start_x + $fraction * ($end_x - $start_x)}] [expr {$start_y + $fraction * ($end_y - $start_y)}]
-    if {$step < [llength $between]} {
-      set feed [odb::dbNet_create $block clock_chain_net_$chain_twins]
-      $feed setSigType CLOCK
-      [$twin findITerm Y] connect $feed
-    } else {
-      [$twin findITerm Y] connect [new_clock_net clock_chain_net_$chain_twins $inputs]
-    }
-    incr chain_twins
-  }
-}
-puts "clock detours: [llength $chains] chains of $chain_twins twins on [dict size $roots] twins of their top buffer"
+puts "clock drivers: $moved moved to their sinks, $twins twins, $buffered buffers after gates"
 
 global_connect
 set_placement_padding -global \
