@@ -6,101 +6,106 @@ and FF for hold, with ideal clocks before the tree and propagated clocks from
 the tree on. Before global routing, overflow is the placer's own estimate of
 routing overflow. The area is that of the cells without SRAMs.
 
-==============  ===========  ===============  ============  =========  ================  =====  ==========
-run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow          DRC    area (um2)
-==============  ===========  ===============  ============  =========  ================  =====  ==========
-`ink_gp_1`_     global       -123.9           -433,072      +0.1       5.6% of tiles     n/a    8,373
-                placement
-`ink_place_1`_  detailed     +17.6            0             -0.5       4.75% of tiles    n/a    7,783
-                placement
-`ink_cts_1`_    clock tree   -4.5             -7.1          +11.9      n/a               n/a    n/a
-`ink_route_1`_  global       +0.3             0             +14.7      0                 n/a    8,692
-                route
-`ink_route_1`_  detailed     -7.7             -7.7          +0.1       0                 0      8,692
-                route
-`ink_signoff`_  sign-off     +10.7            0             +1.9       0                 0      8,581
-`ink_route_2`_  global       +0.1             0             +14.7      0                 n/a    8,706
-                route
-`ink_route_2`_  detailed     -4.5             -4.5          +1.6       0                 0      8,706
-                route
-`ink_route_2`_  sign-off     +11.5            0             +4.4       0                 0      8,595
-`ink_clean_1`_  sign-off     +11.5            0             +4.4       0                 0      8,595
-                (clean
-                checkout)
-`top_gp_1`_     global       n/a              n/a           n/a        diverged          n/a    n/a
-                placement
-`top_place_1`_  detailed     -158.6           -6,817        -330.1     221,730 (route)   n/a    n/a
-                placement
-`top_place_2`_  detailed     -67.2            -626          -330.1     24,177 (route)    n/a    2,697
-                placement
-`top_place_3`_  detailed     -1.9             -2.1          -42.6      24,631 (route)    n/a    2,700
-                placement
-`top_place_4`_  detailed     -333.2           -549.2        -42.5      13,140 (route)    n/a    2,721
-                placement
-`top_place_5`_  detailed     -174.1           -841.3        -42.6      4,084 (route)     n/a    2,716
-                placement
-`top_place_6`_  detailed     +5.7             0             -45.0      23 (route)        n/a    3,036
-                placement
-`top_place_7`_  detailed     +5.7             0             -45.6      0 (route)         n/a    3,040
-                placement
-`top_cts_1`_    clock tree   -266.1           n/a           -551.7     n/a               n/a    n/a
-                (unusable)
-`top_cts_2`_    clock tree   -19.0            -218.5        -41.7      1,900 (route)     n/a    n/a
-                (trunk)
-`top_cts_3`_    clock tree   -102.1           -2,558.6      -90.0      n/a               n/a    n/a
-                (gates
-                split)
-`top_cts_4`_    clock tree   -0.5             -0.5          +3.8       n/a               n/a    n/a
-                (shared
-                chains)
-`top_route_1`_  global       +0.5             0             +0.7       0                 n/a    n/a
-                route
-`top_route_1`_  detailed     -26.1 (flat)     n/a           -28.4      0                 3,154  n/a
-                route, 4
-                iterations
-`top_route_2`_  detailed     +2.3             0             n/a        n/a               n/a    n/a
-                placement
-                (128 bins)
-`top_route_2`_  clock tree   -0.8             -0.8          +0.2       n/a               n/a    n/a
-                (after
-                repair)
-`top_route_2`_  global       +0.4             0             +10.0      0                 n/a    n/a
-                route
-`top_route_2`_  detailed     n/a              n/a           n/a        0                 1,613  n/a
-                route,
-                stopped
-                after 8
-                iterations
-`top_route_2`_  detailed     +8.6             0             n/a        n/a               n/a    n/a
-                placement
-                (wider bay)
-`top_route_2`_  clock tree   -9.6             n/a           +4.4       n/a               n/a    n/a
-                (after
-                repair)
-`top_route_2`_  global       -1.0             n/a           +10.0      0                 n/a    n/a
-                route
-`top_eco_1`_    swap to SL   +11.8            0             +6.0       n/a               40     n/a
-                on the
-                capped
-                route
-`signoff_1`_    clock tree   -7.8             n/a           +6.6       n/a               n/a    n/a
-                (after
-                repair)
-`signoff_1`_    global       -0.1             -0.1          +8.9       0                 n/a    n/a
-                route
-`signoff_1`_    detailed     -29.4            -742.2        +5.4       0                 0      n/a
-                route
-`signoff_1`_    sign-off     +16.95           0             +5.41      0                 0      n/a
-                (after the
-                swap)
-`signoff_2`_    sign-off     +12.5            0             -13.6      0                 0      8,600
-                of the
-                partition,
-                with gates
-`signoff_2`_    detailed     -48.5            -2,354.7      +5.5       0                 0      n/a
-                route, top
-`signoff_2`_    swap to SL   +14.6            0             +5.5       n/a               0      n/a
-==============  ===========  ===============  ============  =========  ================  =====  ==========
+================  ===========  ===============  ============  =========  ================  =====  ==========
+run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow          DRC    area (um2)
+================  ===========  ===============  ============  =========  ================  =====  ==========
+`ink_gp_1`_       global       -123.9           -433,072      +0.1       5.6% of tiles     n/a    8,373
+                  placement
+`ink_place_1`_    detailed     +17.6            0             -0.5       4.75% of tiles    n/a    7,783
+                  placement
+`ink_cts_1`_      clock tree   -4.5             -7.1          +11.9      n/a               n/a    n/a
+`ink_route_1`_    global       +0.3             0             +14.7      0                 n/a    8,692
+                  route
+`ink_route_1`_    detailed     -7.7             -7.7          +0.1       0                 0      8,692
+                  route
+`ink_signoff`_    sign-off     +10.7            0             +1.9       0                 0      8,581
+`ink_route_2`_    global       +0.1             0             +14.7      0                 n/a    8,706
+                  route
+`ink_route_2`_    detailed     -4.5             -4.5          +1.6       0                 0      8,706
+                  route
+`ink_route_2`_    sign-off     +11.5            0             +4.4       0                 0      8,595
+`ink_clean_1`_    sign-off     +11.5            0             +4.4       0                 0      8,595
+                  (clean
+                  checkout)
+`top_gp_1`_       global       n/a              n/a           n/a        diverged          n/a    n/a
+                  placement
+`top_place_1`_    detailed     -158.6           -6,817        -330.1     221,730 (route)   n/a    n/a
+                  placement
+`top_place_2`_    detailed     -67.2            -626          -330.1     24,177 (route)    n/a    2,697
+                  placement
+`top_place_3`_    detailed     -1.9             -2.1          -42.6      24,631 (route)    n/a    2,700
+                  placement
+`top_place_4`_    detailed     -333.2           -549.2        -42.5      13,140 (route)    n/a    2,721
+                  placement
+`top_place_5`_    detailed     -174.1           -841.3        -42.6      4,084 (route)     n/a    2,716
+                  placement
+`top_place_6`_    detailed     +5.7             0             -45.0      23 (route)        n/a    3,036
+                  placement
+`top_place_7`_    detailed     +5.7             0             -45.6      0 (route)         n/a    3,040
+                  placement
+`top_cts_1`_      clock tree   -266.1           n/a           -551.7     n/a               n/a    n/a
+                  (unusable)
+`top_cts_2`_      clock tree   -19.0            -218.5        -41.7      1,900 (route)     n/a    n/a
+                  (trunk)
+`top_cts_3`_      clock tree   -102.1           -2,558.6      -90.0      n/a               n/a    n/a
+                  (gates
+                  split)
+`top_cts_4`_      clock tree   -0.5             -0.5          +3.8       n/a               n/a    n/a
+                  (shared
+                  chains)
+`top_route_1`_    global       +0.5             0             +0.7       0                 n/a    n/a
+                  route
+`top_route_1`_    detailed     -26.1 (flat)     n/a           -28.4      0                 3,154  n/a
+                  route, 4
+                  iterations
+`top_route_2`_    detailed     +2.3             0             n/a        n/a               n/a    n/a
+                  placement
+                  (128 bins)
+`top_route_2`_    clock tree   -0.8             -0.8          +0.2       n/a               n/a    n/a
+                  (after
+                  repair)
+`top_route_2`_    global       +0.4             0             +10.0      0                 n/a    n/a
+                  route
+`top_route_2`_    detailed     n/a              n/a           n/a        0                 1,613  n/a
+                  route,
+                  stopped
+                  after 8
+                  iterations
+`top_route_2`_    detailed     +8.6             0             n/a        n/a               n/a    n/a
+                  placement
+                  (wider bay)
+`top_route_2`_    clock tree   -9.6             n/a           +4.4       n/a               n/a    n/a
+                  (after
+                  repair)
+`top_route_2`_    global       -1.0             n/a           +10.0      0                 n/a    n/a
+                  route
+`top_eco_1`_      swap to SL   +11.8            0             +6.0       n/a               40     n/a
+                  on the
+                  capped
+                  route
+`signoff_1`_      clock tree   -7.8             n/a           +6.6       n/a               n/a    n/a
+                  (after
+                  repair)
+`signoff_1`_      global       -0.1             -0.1          +8.9       0                 n/a    n/a
+                  route
+`signoff_1`_      detailed     -29.4            -742.2        +5.4       0                 0      n/a
+                  route
+`signoff_1`_      sign-off     +16.95           0             +5.41      0                 0      n/a
+                  (after the
+                  swap)
+`signoff_2`_      sign-off     +12.5            0             -13.6      0                 0      8,600
+                  of the
+                  partition,
+                  with gates
+`signoff_2`_      detailed     -48.5            -2,354.7      +5.5       0                 0      n/a
+                  route, top
+`signoff_2`_      swap to SL   +14.6            0             +5.5       n/a               0      n/a
+`idle_gates_2`_  global       +2.8             n/a           +12.8      0                 n/a    n/a
+                  route of
+                  the
+                  partition,
+                  with gates
+================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
 .. _ink_place_1: ink_place_1.rst
@@ -126,6 +131,7 @@ run             stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflow 
 .. _top_eco_1: top_eco_1.rst
 .. _signoff_1: signoff_1.rst
 .. _signoff_2: signoff_2.rst
+.. _idle_gates_2: idle_gates_2.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_

@@ -159,5 +159,9 @@ Detailed routing, extraction, the final stage, sign-off, the power figures
 and the benches were not run on this trial. The figures above are estimates
 from global routing. For the first attempt, global route puts the latest
 pass register 72.3 ps after the mean at SS where sign-off measured 55.4 ps,
-so the two can differ by tens of picoseconds. The gates stay
-out of the main line until a complete build signs off.
+so the two can differ by tens of picoseconds.
+
+The trial's RTL is a78e5e8 and its script 58e3a15. Both were taken out
+again in the next commit, because the gated partition would not sign off
+with the two wide leaves above, and the main line keeps the design of
+``signoff_1``.
