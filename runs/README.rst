@@ -100,7 +100,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 `signoff_2`_      detailed     -48.5            -2,354.7      +5.5       0                 0      n/a
                   route, top
 `signoff_2`_      swap to SL   +14.6            0             +5.5       n/a               0      n/a
-`idle_gates_2`_  global       +2.8             n/a           +12.8      0                 n/a    n/a
+`idle_gates_2`_   global       +2.8             n/a           +12.8      0                 n/a    n/a
                   route of
                   the
                   partition,
