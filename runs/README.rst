@@ -105,6 +105,9 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   the
                   partition,
                   with gates
+`idle_gates_3`_   global       +0.6             n/a           +14.4      0                 n/a    n/a
+                  route, wide
+                  leaves split
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -132,6 +135,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _signoff_1: signoff_1.rst
 .. _signoff_2: signoff_2.rst
 .. _idle_gates_2: idle_gates_2.rst
+.. _idle_gates_3: idle_gates_3.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
