@@ -106,8 +106,9 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   partition,
                   with gates
 `idle_gates_3`_   global       +0.6             n/a           +14.4      0                 n/a    n/a
-                  route, wide
-                  leaves split
+                  route,
+                  wide leaves
+                  split
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
