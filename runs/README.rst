@@ -109,6 +109,10 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   route,
                   wide leaves
                   split
+`idle_gates_4`_   global       +2.3             n/a           +14.0      0                 n/a    n/a
+                  route,
+                  branch nets
+                  mended
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -137,6 +141,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _signoff_2: signoff_2.rst
 .. _idle_gates_2: idle_gates_2.rst
 .. _idle_gates_3: idle_gates_3.rst
+.. _idle_gates_4: idle_gates_4.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
