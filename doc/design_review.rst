@@ -211,9 +211,11 @@ flow run.
        load, but the partition built with them
        missed sign-off on its pass registers (port skew 55 ps against 50,
        hold -13.6 ps at FF, clock slew 98 ps at TT), so they were taken out
-       again. Two trials to global route then mended the pass registers'
-       tree and split the clock leaves that the gates left spread over the
-       partition, but 32 buffer pins of the gated tree stay over the clock
-       slew limit at TT. Idle stays within the limit with little margin.
-     - ``signoff_2`` (the attempt with the gates), ``idle_gates_2``,
-       ``idle_gates_3`` and the power figures of each clean build.
+       again. Three trials to global route then mended the pass registers'
+       tree, split the clock leaves that the gates left spread over the
+       partition and shortened long branch nets, but 10 buffer pins of the
+       gated tree stay over the clock slew limit at TT, on the first level
+       of the band gates' trees. Idle stays within the limit with little
+       margin.
+     - ``signoff_2`` (the attempt with the gates), ``idle_gates_2`` to
+       ``idle_gates_4`` and the power figures of each clean build.
