@@ -100,6 +100,21 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 `signoff_2`_      detailed     -48.5            -2,354.7      +5.5       0                 0      n/a
                   route, top
 `signoff_2`_      swap to SL   +14.6            0             +5.5       n/a               0      n/a
+`signoff_2`_      sign-off     +11.5            0             +4.4       0                 0      8,595
+                  of the
+                  partition,
+                  third
+                  attempt
+`signoff_2`_      global       +20.58           0             n/a        0                 n/a    n/a
+                  route, top,
+                  third
+                  attempt
+`signoff_2`_      detailed     -16.2            -328.2        +3.1       0                 0      n/a
+                  route, top
+`signoff_2`_      sign-off     +22.46           0             +5.95      0                 0      3,508
+                  of the top
+                  (after the
+                  swap)
 `idle_gates_2`_   global       +2.8             n/a           +12.8      0                 n/a    n/a
                   route of
                   the

@@ -130,3 +130,176 @@ overflow at +20.58 ps of setup. These are the figures of a trial build of
 the top on ``signoff_1``'s identical partition views. The top's detailed
 route, sign-off and the project's checks had not finished when this record
 was written, and are not recorded here.
+
+Third attempt, at e69e03f
+-------------------------
+
+One more ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at
+e69e03f, whose design is that of the second attempt. Every stage of both
+levels was built in that clone, from synthesis to the hand-off views, and
+nothing else that routes ran beside its detailed routes. Its build and
+checks ran from 18:40 to about 23:00 by the machine's clock.
+
+The partition built to the same design once more. Its tree step printed the
+same figures, its detailed route ended with no marker after six iterations
+with the same counts (25,322, 5,295, 4,586, 138, 8, 0), and its sign-off
+read the same figures as the second attempt:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 780 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mnd_ink: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top was built on it. Placement measured 53.3% utilization by the
+specification's measure (6,369 um2 of cells and SRAMs over 11,957 um2) at
++4.7 ps of setup. The tree step inserted 937 hold buffers and ended at
++0.1 ps of setup and +5.2 ps of hold, and global routing ended with no
+overflow at +20.58 ps. The detailed route took 57 minutes and ended with no
+marker after eight iterations (12,491, 2,493, 2,078, 248, 27, 4, 4, 0), and
+the swap to SL took the routed top from -16.2 ps to +22.5 ps of setup:
+
+.. code-block:: text
+
+    eco routed: setup -16.2, tns -328.2, hold 3.1, slew 3 pins
+    eco round 1, 292 swapped: setup 22.5, tns 0.0, hold 3.1, slew 3 pins
+    eco slew drivers, 3 swapped: setup 22.5, tns 0.0, hold 3.1, slew 0 pins
+
+.. image:: signoff_2.png
+   :width: 480
+
+The top's sign-off fails on one clock pin:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 396 s
+          fail slew/func/TT: 65.769 ps (at most 60), u_broadcast_a.pix_rgb[61]$_DFF_P_/CLK; 1 of 4064 pins over
+          fail slew/shift/TT: 65.769 ps (at most 60), u_broadcast_a.pix_rgb[61]$_DFF_P_/CLK; 1 of 4064 pins over
+    PASS  mutants      2 of 2 items passed, 2035 s
+    PASS  drc          3 of 3 items passed, 2594 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL mnd_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pin's leaf buffer (``clkbuf_3_6__f_u_broadcast_a.pixel_clk``, a
+BUFx12) drives nine registers of the broadcast bank spread over 85 um of the
+west lane, and ``pix_rgb[61]`` sits 60 um south of it at the end of 107 um
+of wire. The buffer's own output slew is 19 ps, so the slew comes from the
+wire. In sta on the final database with the typical Liberty and the
+flow's SPEF, the pin reads 65.8 ps as in sign-off, 64.6 ps with the buffer
+swapped to SL and 63.4 ps with a BUFx16f, so a change of cell on the routed
+database cannot reach 60 ps. The leaf must be split, or its registers placed
+together, before routing, which the top's tree step does not do yet (the
+partition's ``grt_clock_drivers.tcl`` does it only inside the partition).
+``signoff_1``'s top placed this bank differently and passed.
+
+Every other check of the top passes, levels among them, now that the
+partition is signed off. Sign-off reads +22.46 ps of setup and +5.95 ps of
+hold, 204.92 mW of full-load power (the partitions' own SRAM figures counted
+twice, as the specification's Power section explains) and 1.58% (VDD) and
+1.02% (VSS) of IR drop at full load against 2.0%. The mutants stand at 26 of
+30 and 17 of 20 in control. DRC ran on 236 of the die's 1,176 windows. The
+top's figures in ``runs/signoff.csv`` are those of this run.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======  ==============================================================
+check                  result  figures
+=====================  ======  ==============================================================
+scan shift, partition  pass    12 chains, 6,775 flops, the longest 565
+scan shift, top        pass    25 chains, 31,154 flops through both levels, the longest 1,297
+four-state             pass    no control output unknown after reset, 36 register transfers
+SLVT share             pass    ``mnd_ink`` 15.9%, ``mnd_top`` 8.1% (cap 25%)
+power figures          pass    full load 118.44 mW, idle 16.23 mW, black-only 32.13 mW;
+                               idle/full for standard cells 14.9% (at most 15%),
+                               black-only/full 27.1% (at most 40%); scorer SRAMs
+                               clocked only in reset, sweep and band-closing lines
+IR maps                pass    at 1.25 times full load (232.04 mW): ``mnd_ink`` 0.279%
+                               (VDD) and 0.254% (VSS), ``mnd_top`` 0.876% and 0.406%,
+                               through both levels 1.154% and 0.660% against 3%
+flat timing            fail    every path meets timing; the top's ingress bank lies
+                               31.1 ps before the flat mean at FF, against 30 ps
+=====================  ======  ==============================================================
+
+The power figures and IR maps rest on the SRAMs' typical-only Liberty and
+are estimates.
+
+.. code-block:: text
+
+      mode  corner  setup WNS          TNS   hold WNS          TNS  (ps)
+      func  slow         17.7          0.0        8.8          0.0
+      func  fast        198.1          0.0        1.9          0.0
+      shift slow         85.8          0.0        8.8          0.0
+      shift fast        405.2          0.0        1.9          0.0
+    clk arrival, func/fast: mean 440.1 ps over 31,095 registers
+      u_ink0               6779   398.6   436.4   471.1
+      u_ink2               6779   412.9   450.8   485.4
+      top ingress           468   409.0   413.8   420.2    -31.1   -19.9
+    func/fast: top ingress bank 31.1 ps from the mean arrival (at most 30)
+
+Flat timing now meets every path in both modes at both corners, which
+``signoff_1`` did not. The miss is its own bound on the port banks. At SS the
+ingress bank lies from -20.8 to -1.4 ps of the flat mean. At FF the top's
+registers come 24.7 ps before the flat mean, against 13.9 ps at SS, and the
+east partitions arrive 14.4 ps after the west ones, at FF only, which pulls
+the mean later. In ``signoff_1``, with the flat script of that time, the bank reached
+-27.9 ps at FF. Sign-off's
+own port skew check at the top, which holds the bank to 50 ps of its own
+mean, passes. The fix is in the top's tree, whose pin taps and ingress taps
+must be balanced at the fast corner as well, and it needs a new build of
+the top. The partition's Liberty views differ from the flat design by up to
+101.6 ps at SS (``cfg_`` setup) and 60.9 ps at FF, much as before.
+
+Worst paths
+~~~~~~~~~~~
+
+From sign-off's own timing of each level (slack in ps):
+
+=======  =====  ======  =====  ======  ===========================================================
+level    mode   corner  check  slack   path
+=======  =====  ======  =====  ======  ===========================================================
+mnd_ink  func   SS      setup  +11.5   ``cfg_coef[3]`` to ``line_coef_digits[7]``
+mnd_ink  func   FF      hold   +4.4    ``pix_next[14]`` to ``fwd_next[14]``
+mnd_ink  shift  SS      hold   +8.8    ``u_band/h_q[17]`` to ``u_band/u_cusum/statistic[72]`` (SI)
+mnd_ink  shift  FF      hold   +4.4    ``pix_next[14]`` to ``fwd_next[14]``
+mnd_top  func   SS      setup  +22.5   ``u_table.slot_read_q[0]`` to ``u_table.stage_lower_q[46]``
+mnd_top  func   FF      hold   +5.9    ``pix_cov[43]`` to ``u_ingress.in_cov[43]``
+mnd_top  shift  SS      setup  +85.8   ``rst_n`` to ``u_ingress.line_open``
+mnd_top  shift  FF      hold   +6.4    ``u_reg_core.g_param[1].g_ink[1].coef_q[20]`` to
+                                       ``u_reg_core.g_param[1].g_ink[0].h_q[23]`` (SI)
+=======  =====  ======  =====  ======  ===========================================================
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+============================  ==========================  ==========================
+figure                        ``signoff_1``               this attempt
+============================  ==========================  ==========================
+``mnd_ink`` verdict           SIGNOFF OPEN (mutants)      SIGNOFF PASS, 28 checks
+``mnd_ink`` mutants           24 of 30, control passing   27 of 30, 19 of 20
+``mnd_top`` verdict           SIGNOFF OPEN (levels)       SIGNOFF FAIL (clocks, one pin)
+top detailed route            0 markers, 9 iterations     0 markers, 8 iterations
+top setup, hold (sign-off)    +17.12 ps, +7.28 ps         +22.46 ps, +5.95 ps
+cells swapped to SL           270                         295
+top wire length               313,366 um                  312,549 um
+flat timing, func at SS       -43.6 ps setup,             +17.7 ps setup,
+                              -24.8 ps hold               +8.8 ps hold
+flat ingress bank at FF       -27.9 ps                    -31.1 ps (fails 30 ps)
+idle / full load              14.9%                       14.9%
+black-only / full load        27.1%                       27.1%
+IR maps, VDD and VSS          1.154%, 0.746%              1.154%, 0.660%
+longest scan chain            1,296                       1,297
+============================  ==========================  ==========================
+
+Not checked or not passing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock slew at one pin and the flat port-bank bound fail, so the
+design is not signed off. Both are in ``signoff/pending``, with the idle
+margin (14.9% against the 13% aimed), the top's utilization (53.3% against
+54%) and the locked cell counts. ``make signoff`` exits with an error for
+the two failures, after it has written the hand-off. DRC covers a fifth of
+the die's windows, LVS traces metal to pins and extracts no device, and the
+SRAMs have typical timing only. The release run of both levels is recorded in
+`release_1_0 <release_1_0.rst>`_.
