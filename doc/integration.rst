@@ -10,13 +10,12 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. The partition is signed off in run
-``signoff_2``, rebuilt from a clean checkout into the same LEF and Liberty as
-in ``signoff_1``. The top stands at SIGNOFF OPEN in ``signoff_1``, open only
-on its levels check, which waited for the partition, and its rebuild on the
-signed-off partition has not been recorded yet. The open items that matter
-here are listed under `What was not checked`_. Every figure below names the
-run it comes from.
+The block is not signed off. In run ``signoff_2``, rebuilt from a clean
+checkout at both levels, the partition is signed off and the top fails
+sign-off on one clock pin, whose slew at TT is 65.8 ps against 60 ps. Flat
+timing meets every path but misses its own 30 ps bound on the ingress bank's
+clock at FF by 1.1 ps. These and the other open items are listed under `What
+was not checked`_. Every figure below names the run it comes from.
 
 Views
 -----
@@ -132,11 +131,11 @@ Each bump lands on three M9 straps of its rail, 5 um apart, under a footprint
 of about 16 um. The IR analysis takes each bump as ideal, so the package and
 the chip's redistribution must hold their own drop outside the block's share.
 The block's share of the 3% static limit at 1.25 times full load is 0.5% inside
-a partition and 2.5% at the top. At that load the maps of ``signoff_1`` show
-1.154% (VDD) and 0.746% (VSS) through both levels, drawing 232.0 mW at the top,
+a partition and 2.5% at the top. At that load the maps of ``signoff_2`` show
+1.154% (VDD) and 0.660% (VSS) through both levels, drawing 232.0 mW at the top,
 so the package must deliver about 330 mA at 0.7 V with the block's own drop
 within those figures. Sign-off's own analysis at full load gives 1.58% and
-1.02% at the top and 0.22% and 0.20% in the partition (``signoff_1``). Both
+1.02% at the top and 0.22% and 0.20% in the partition (``signoff_2``). Both
 rest on the SRAMs' typical-only power and are estimates.
 
 Power
@@ -145,13 +144,13 @@ Power
 =============  ===============  ======================================  ==========
 workload       power            ratio                                   limit
 =============  ===============  ======================================  ==========
-full load      118.46 mW        reference                               
-idle           16.22 mW         14.9% of full load's standard cells     15%
-black only     32.14 mW         27.1% of full load                      40%
+full load      118.44 mW        reference                               
+idle           16.23 mW         14.9% of full load's standard cells     15%
+black only     32.13 mW         27.1% of full load                      40%
 =============  ===============  ======================================  ==========
 
 The figures come from zero-delay gate-level activity of the testbench's three
-workloads on the final netlists and SPEF at TT (``signoff_1``). They rest on
+workloads on the final netlists and SPEF at TT (``signoff_2``). They rest on
 the SRAMs' typical-only Liberty and are estimates.
 
 Clocks
@@ -162,20 +161,20 @@ runs at 100 MHz in both, asynchronous to ``clk``. The clock tree is inside the
 block, and the chip must deliver each clock to its pin with the insertion
 delay below taken into account. Figures are the mean arrival at the
 registers after the block's clock pin, from sign-off's report of
-``signoff_1``:
+``signoff_2`` (the top's own registers at the top):
 
 ===========  ============  ===========  ===========  ===========
 clock        level         SS           TT           FF
 ===========  ============  ===========  ===========  ===========
-``clk``      ``mnd_top``   770.8 ps     555.2 ps     431.7 ps
-``reg_clk``  ``mnd_top``   96.2 ps      69.7 ps      55.4 ps
+``clk``      ``mnd_top``   746.2 ps     535.7 ps     415.5 ps
+``reg_clk``  ``mnd_top``   100.4 ps     72.5 ps      57.1 ps
 ``clk``      ``mnd_ink``   397.7 ps     290.0 ps     228.8 ps
 ===========  ============  ===========  ===========  ===========
 
 The partitions set the latency of ``clk``. Their registers see the clock
 about 400 ps after their own pins at SS, and those pins come late on the top's
 trunk, so every register of the top is delayed by chains of buffers to arrive
-with them, at about 770 ps (see Clock trees in :doc:`specification`). The skew across the top's
+with them, at about 750 ps (see Clock trees in :doc:`specification`). The skew across the top's
 registers is 42.5 ps and across a partition's 63.3 ps (``signoff_1``).
 
 Timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks,
@@ -210,18 +209,17 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 1 ns to every register, with no hold check, because they are asserted
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
-(``signoff_1``: +17.12 ps setup and +7.28 ps hold at the top, +11.5 ps and
+(``signoff_2``: +22.46 ps setup and +5.95 ps hold at the top, +11.5 ps and
 +4.4 ps in the partition). Timed flat in one session, with the partition in
 each of its four places, the same databases meet every budget at both
-corners in both modes (+7.2 ps setup and +8.4 ps hold in func at SS,
-`checks_dev_3 <../runs/checks_dev_3.rst>`_).
+corners in both modes (+17.7 ps setup at SS and +1.9 ps hold at FF in func,
+``signoff_2``).
 
 The partition's Liberty views hold single values at each pin, so they do
 not follow the slew that the top drives into a pin or the on-chip variation
 of the top's part of the clock path. Against the flat design they are off by
-up to 101 ps at SS (the ``cfg_`` setup requirement) and 61 ps at FF, and by
-up to 37 ps on an input's hold requirement (`checks_dev_3
-<../runs/checks_dev_3.rst>`_). A chip that times the top with the partition
+up to 102 ps at SS (the ``cfg_`` setup requirement) and 61 ps at FF, and by
+up to 39 ps on an input's hold requirement (``signoff_2``). A chip that times the top with the partition
 as its view should allow those margins on the partition's pins, or time the
 partitions flat as ``make flat-timing`` does.
 
@@ -256,18 +254,18 @@ capture, at least one shift period (10 ns) before the next clock edge, and both
 clocks shift at 100 MHz.
 
 ==========================  =====================================================
-item                        figure (``signoff_1``)
+item                        figure (``signoff_2``)
 ==========================  =====================================================
 chains at the top           25: ``scan_in[23:0]`` on ``clk``, ``scan_in[24]`` on
                             ``reg_clk``
 flops on chains             31,154 through both levels
-longest chain               1,296 flops (13.0 us a load at 100 MHz)
+longest chain               1,297 flops (13.0 us a load at 100 MHz)
 chains in a partition       12, of 564 to 565 flops, west edge in, east edge out
 ``reg_clk`` chain           84 flops
 non-scan flops              the reset synchronisers only
 ==========================  =====================================================
 
-The shift simulation of ``signoff_1`` flushed every chain of both final
+The shift simulation of ``signoff_2`` flushed every chain of both final
 databases. Capture at the shift rate is covered by the functional timing at
 1 GHz, except that the core reset then comes from ``rst_n`` directly.
 
@@ -288,18 +286,26 @@ What was not checked
 
 * DRC ran on a fifth of the die's 10 um windows, as sign-off does for a die
   of this size: 236 of 1,176 at the top and 54 of 266 in the partition
-  (``signoff_1``). Markers in the rules that stock blocks also break were
-  counted and not judged (410,215 in 19 rules at the top, 30,485 in 16 in the
+  (``signoff_2``). Markers in the rules that stock blocks also break were
+  counted and not judged (409,840 in 19 rules at the top, 30,485 in 16 in the
   partition).
 * LVS traced the GDS's metal and vias to every pin, supplies included, and
   held each cell's layout to its library's. It extracts no devices, and at the
   top the partition was traced to its pins and not checked inside.
 * The flow's own ``make lvs`` cannot run as installed, because the ASAP7
   platform defines no KLayout LVS deck.
-* ``signoff run --release`` was not run at either level.
+* The top's clock slew at TT is 65.8 ps against 60 ps at one register of the
+  broadcast bank (``u_broadcast_a.pix_rgb[61]``), whose leaf net spans 85 um.
+  Sign-off's slack, which is timed with that slew, passes at the register.
+* The project's flat timing puts the top's ingress bank 31.1 ps before the
+  flat mean clock arrival at FF, against its own bound of 30 ps. Every flat
+  path passes.
+* Idle power is within the 15% limit but not at the 13% aimed for margin.
+* ``signoff run --release`` fails at the top on the clock pin above and
+  passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).
 * The top's utilization is 49.0% from the synthesised area and 53.3% placed,
   against the 54% that the plan started from, with the partitions and the
-  channels between them left out (``signoff_1``).
+  channels between them left out (``signoff_2``).
 * The SRAMs are typical-only, so power, IR drop and every timing path through
   a macro are estimates.
 
