@@ -176,3 +176,6 @@ figures were compared with ours: `checks_dev_2 <checks_dev_2.rst>`_.
 The flat timing check's ``scan_en`` bound and its comparison of the
 partition's view with the flat design were run on the clean build, and once
 on bad inputs: `checks_dev_3 <checks_dev_3.rst>`_.
+
+Release 1.0 and its verdicts are recorded in `release_1_0
+<release_1_0.rst>`_.
