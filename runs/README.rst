@@ -115,6 +115,11 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   of the top
                   (after the
                   swap)
+`top_clock_1`_    global       +7.46            n/a           +5.23      0                 n/a    n/a
+                  route, top,
+                  gates split
+                  and SL
+                  chains
 `idle_gates_2`_   global       +2.8             n/a           +12.8      0                 n/a    n/a
                   route of
                   the
@@ -155,6 +160,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _signoff_1: signoff_1.rst
 .. _signoff_2: signoff_2.rst
 .. _idle_gates_2: idle_gates_2.rst
+.. _top_clock_1: top_clock_1.rst
 .. _idle_gates_3: idle_gates_3.rst
 .. _idle_gates_4: idle_gates_4.rst
 
