@@ -67,36 +67,74 @@ proc region_of {x y bounds} {
 set bounds [dict create lane_east $lane_east gap_middle $gap_middle east_lane $east_lane \
   column_gap $column_gap]
 
-# Clock gates split by region
+# Loads in groups, each load within a gap of another in its group
+proc clusters {iterms gap} {
+  set groups {}
+  foreach iterm $iterms {
+    set point [micron_point $iterm]
+    set joined [list [list $iterm $point]]
+    set apart {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [lindex $member 1] x y
+        if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $gap} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend apart $group
+      }
+    }
+    set groups [concat $apart [list $joined]]
+  }
+  return [lmap group $groups { lmap member $group { lindex $member 0 } }]
+}
+
+# Clock gates split by region and by gaps
 # The tree builder clones a gate whose registers lie in groups far apart, but
 # it left the clone's clock pin open when the gate hung on a tap net, and the
 # clone's registers had no clock. Each gate is split here instead: a copy for
-# each region that holds some of its registers, beside them, and the gate
-# keeps its largest group.
+# each group of its registers, beside them, and the gate keeps its largest
+# group. A group ends at a region's edge or at a gap of more than 30 um,
+# because the builder fills its leaves by count over the box of all the
+# gate's registers, and a leaf of the broadcast bank took registers from two
+# clumps 70 um apart.
 set clock_net [[$block findBTerm clk] getNet]
+set split_gap 30.0
 set copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne $clock_net} {
     continue
   }
-  set groups {}
+  set by_region {}
   foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$load isInputSignal]} {
       lassign [micron_point $load] x y
-      dict lappend groups [region_of $x $y $bounds] $load
+      dict lappend by_region [region_of $x $y $bounds] $load
+    }
+  }
+  set groups {}
+  dict for {region loads} $by_region {
+    foreach cluster [clusters $loads $split_gap] {
+      dict set groups [list $region [dict size $groups]] $cluster
     }
   }
   set largest ""
-  dict for {region loads} $groups {
+  dict for {key loads} $groups {
     if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
-      set largest $region
+      set largest $key
     }
   }
-  dict for {region loads} $groups {
-    if {$region eq $largest} {
-      # A gate left in another region would hang on that region's tap
+  dict for {key loads} $groups {
+    if {$key eq $largest} {
+      # A gate left in another region would hang on that region's tap, and
+      # one left between its groups would drive a long wire to its tree
       lassign [micron_point [$inst findITerm CLK]] x y
-      if {[region_of $x $y $bounds] ne $region} {
+      if {[region_of $x $y $bounds] ne [lindex $key 0] || [dict size $groups] > [dict size $by_region]} {
         lassign [centroid $loads] x y
         $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       }

@@ -12,8 +12,12 @@
 # paths of neighbouring registers common for as long as possible, which is
 # what on-chip variation charges for.
 set block [ord::get_db_block]
-set flavour [string map {SLVT SL LVT L RVT R} [lindex $::env(ASAP7_USE_VT) 0]]
-set delay_master BUFx2_ASAP7_75t_$flavour
+
+# The delay buffers are SLVT whatever the flavour of the rest of the tree.
+# An LVT BUFx2 keeps 56% of its SS delay at FF and the partitions' tree 60%,
+# so with LVT chains of about 300 ps the top's registers fell 11 ps further
+# behind the partitions' at FF than at SS. The SLVT BUFx2 keeps 60%.
+set delay_master BUFx2_ASAP7_75t_SL
 
 # Insertion delay of the partition's views, rise, in ps
 proc view_insertion {path} {
@@ -173,7 +177,7 @@ proc add_delays {name count master} {
 
 # The delay of one buffer of a chain, per corner, at first a guess and
 # then what the first round gave
-set ::step {slow 17.0 fast 10.0}
+set ::step {slow 15.0 fast 9.0}
 
 # Buffers that bring an early item to its target at both corners: the count
 # with the smaller of the two residues
