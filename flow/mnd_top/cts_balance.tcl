@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 
 # The delay buffers are SLVT whatever the flavour of the rest of the tree.
 # An LVT BUFx2 keeps 56% of its SS delay at FF and the partitions' tree 60%,
-# so with LVT chains of about 300 ps the top's registers fell 11 ps further
-# behind the partitions' at FF than at SS. The SLVT BUFx2 keeps 60%.
+# so with LVT chains of about 300 ps the top's registers came 11 ps earlier
+# against the partitions' at FF than at SS. The SLVT BUFx2 keeps 60%.
 set delay_master BUFx2_ASAP7_75t_SL
 
 # Insertion delay of the partition's views, rise, in ps
