@@ -486,11 +486,18 @@ enable comes straight from a flop computed one cycle earlier, except at a
 partition's input and pass registers, whose enable is the arriving
 ``pix_valid`` (a flop of the top's broadcast register) ORed with the
 partition's reset, and at the table read-ahead's order, offer and home
-registers. Those three gates are enabled by the acceptance of the offered
-beat, which comes from the ``pix_valid`` port, because the next beat must be
-offered in the following cycle. Three enable pins then load ``pix_valid``
-where about 700 flop enables did before, and the enable paths are timed like
-any other setup check of a gate. The RTL instantiates ICGx1 everywhere; the
+registers, and at the top's ingress register. The table's three gates are
+enabled by the acceptance of the offered beat, which comes from the
+``pix_valid`` port, because the next beat must be offered in the following
+cycle. The ingress register's three data gates (396 flops) open on the same
+acceptance, since the broadcast register takes nothing else from them and no
+flop can know a beat a cycle ahead. Before that change they opened whenever a
+beat could be taken, so in the idle window of
+`signoff_2 <../runs/signoff_2.rst>`_ their flops and trees drew about
+0.9 mW, the top's largest share of idle power. Six enable pins then load
+``pix_valid`` where about 700 flop enables did before, and the enable paths
+are timed like any other setup check of a gate, within the 600 ps that the
+400 ps input budget leaves of the cycle. The RTL instantiates ICGx1 everywhere; the
 partition's clock tree step upsizes the four SRAM gates to ICGx4 and gives the
 four gates that ports enable SLVT cells, which changes no function. A stage's gate
 opens only for a valid beat, and the lane and scatter data registers also need
@@ -649,10 +656,15 @@ which feed seven taps (the lane north and south of the gap, the gap west and
 east of the column gap, the east lane, and one for each pair of partition
 ``clk`` pins). Each clock gate whose registers lie in more than one of these
 regions is split before the tree, with a copy beside each group, because the
-tree builder's own cloning of such a gate left the clone without a clock. The
-gate itself keeps its largest group and moves beside it if it stood in
-another region. The
-flow grows a tree below each tap and below each clock gate. The pin taps
+tree builder's own cloning of such a gate left the clone without a clock. A
+gate is also split where its registers lie more than 30 um apart within one
+region. The tree builder halves the box of a gate's registers and fills each
+leaf by count, so the broadcast bank's pixel gate, whose registers lie in
+three clumps along 140 um of the lane, got a leaf that spanned 85 um and
+missed the clock slew limit once routed
+(`top_clock_1 <../runs/top_clock_1.rst>`_). The gate itself keeps its largest
+group and moves beside it if it stood elsewhere. The flow grows a tree below
+each tap and below each clock gate. The pin taps
 drive their two ``clk`` pins directly, which keeps the partitions' clock as
 early as the trunk allows.
 
@@ -667,9 +679,10 @@ which all of its registers share. We keep the chains shared because on-chip
 variation (5% each way) is charged on the part of two clock paths that is not
 common: with a chain for each group, paths between groups lost about 75 ps of
 hold at this latency. A chain's length is chosen for both corners at once.
-Its buffers scale by 0.55 from SS to FF and the partitions' tree by 0.60, so
-the top's registers arrive 15 to 20 ps ahead of the partitions' at FF, which
-hold repair covers. A partition pin counts with the mean of its view's
+The chains use the SLVT BUFx2, whose delay scales by 0.60 from SS to FF, as
+the partitions' BUFx12 tree does. The LVT BUFx2 scales by 0.56, and with it
+the ingress bank came 31 ps ahead of the flat mean at FF
+(`signoff_2 <../runs/signoff_2.rst>`_). A partition pin counts with the mean of its view's
 shortest and longest clock tree path at the same corner. An SRAM gate aims
 40 ps early, which spares its inputs a string of hold buffers.
 

@@ -141,28 +141,35 @@ module mnd_ingress #(
     end
   end
 
-  // Ingress register: data, clocked whenever a beat can be taken
+  // Ingress register: data
   logic pixel_clk;
   logic density_clk;
   logic position_clk;
+  logic beat_enable;
+
+  // The data is clocked only on an accepted beat, which is all that the
+  // broadcast register takes. These gates take pix_valid straight from its
+  // pin, because no flop can know a beat a cycle ahead, and the 400 ps input
+  // budget leaves the enable most of the cycle.
+  assign beat_enable = data_enable_q && pix_valid;
 
   mnd_clock_gate u_pixel_gate (
     .clk        (clk),
-    .enable     (data_enable_q),
+    .enable     (beat_enable),
     .test_enable(scan_en),
     .gated_clk  (pixel_clk)
   );
 
   mnd_clock_gate u_density_gate (
     .clk        (clk),
-    .enable     (data_enable_q),
+    .enable     (beat_enable),
     .test_enable(scan_en),
     .gated_clk  (density_clk)
   );
 
   mnd_clock_gate u_position_gate (
     .clk        (clk),
-    .enable     (data_enable_q),
+    .enable     (beat_enable),
     .test_enable(scan_en),
     .gated_clk  (position_clk)
   );
