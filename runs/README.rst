@@ -133,6 +133,11 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   route,
                   branch nets
                   mended
+`idle_gates_5`_   global       +0.3             n/a           +8.6       0                 n/a    n/a
+                  route,
+                  SRAM
+                  crossings
+                  twinned
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -163,6 +168,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _top_clock_1: top_clock_1.rst
 .. _idle_gates_3: idle_gates_3.rst
 .. _idle_gates_4: idle_gates_4.rst
+.. _idle_gates_5: idle_gates_5.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
