@@ -138,6 +138,11 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   SRAM
                   crossings
                   twinned
+`idle_gates_6`_   global       +1.0             n/a           +8.0       0                 n/a    n/a
+                  route, gate
+                  buffers
+                  beside
+                  their gates
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -169,6 +174,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_3: idle_gates_3.rst
 .. _idle_gates_4: idle_gates_4.rst
 .. _idle_gates_5: idle_gates_5.rst
+.. _idle_gates_6: idle_gates_6.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
