@@ -62,6 +62,11 @@ proc tap_and_head {iterm} {
       if {$head eq ""} {
         set head $child
       }
+      # The tree builder leaves a tap with a single sink unbuffered, so the
+      # sink hangs on the tap, which then heads its group.
+      if {$head eq ""} {
+        set head $name
+      }
       return [list $name $head]
     }
     if {$head eq "" && [string match ICG* [[$inst getMaster] getName]]} {
