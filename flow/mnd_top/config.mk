@@ -137,3 +137,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Threshold-voltage swap on the routed database (eco.tcl)
 export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 3

@@ -2,8 +2,9 @@
 # The kit's L, R and SL cells of one function and size share their layout
 # and differ only in the implant layer, so a swap to SL needs no new routing.
 # The cells on each path that misses setup against the extracted wires, and
-# the drivers of pins over the slew limit, are swapped to SL, while
-# placement and wires stay exactly as the router left them. A new cell or a
+# the drivers of pins over the slew limit, are swapped to SL, and the cells
+# of paths short of hold to R, while placement and wires stay exactly as the
+# router left them. A new cell or a
 # moved one would need the router again, and the router can't take up a
 # routed database here: on this design its first pass over the existing
 # wires reported a million markers.
@@ -96,6 +97,56 @@ foreach line [split $violators \n] {
 }
 report_state "slew drivers, $drivers swapped"
 
+# Hold: the logic cells of each path under the hold margin go to R, which
+# is slower in the same layout. A cell is left alone when a path through it
+# has less than 100 ps of setup, so that the swap costs no setup margin.
+proc slow_twin { inst } {
+  set master [$inst getMaster]
+  if {[$master isSequential]
+      || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_R] 0]
+  if {$twin eq "" || [get_property $twin dont_use]} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] $twin
+  lappend ::swapped [$inst getName]
+  return 1
+}
+
+# The pins are collected first, since each search of setup paths below
+# replaces the path ends of the hold search.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend hold_pins $pin
+    }
+  }
+}
+set slowed 0
+foreach pin [lsort -unique $hold_pins] {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -through $pin] 0] slack]
+  if {$setup eq "" || $setup < 100} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL"} {
+    incr slowed [slow_twin $inst]
+  }
+}
+report_state "hold, $slowed swapped to R"
+
 # The swaps go into a fresh copy of the router's database, because
 # extraction drops the router's patches from the wires of this session.
 # Written back, those wires left 13,625 routing markers (minimum area and
@@ -110,5 +161,5 @@ foreach name $::swapped {
     error "$name could not take [$master getName]"
   }
 }
-puts "eco: [llength $::swapped] cells swapped to SL"
+puts "eco: [llength $::swapped] cells swapped"
 odb::write_db $routed $::env(RESULTS_DIR)/5_2_route.odb
