@@ -10,11 +10,12 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. In run ``signoff_2``, rebuilt from a clean
-checkout at both levels, the partition is signed off and the top fails
-sign-off on one clock pin, whose slew at TT is 65.8 ps against 60 ps. Flat
-timing meets every path but misses its own 30 ps bound on the ingress bank's
-clock at FF by 1.1 ps. These and the other open items are listed under `What
+The block is not signed off. In run ``signoff_2`` (fourth attempt), rebuilt
+from a clean checkout at both levels, the partition is signed off and the top
+fails sign-off on one scan input path, whose hold at FF misses by 1.0 ps.
+Flat timing meets every path but misses its own 30 ps bound on the ingress
+bank's clock at SS by 0.7 ps. The hand-off views of release 1.0 come from the
+third attempt. These and the other open items are listed under `What
 was not checked`_. Every figure below names the run it comes from.
 
 Views
@@ -144,13 +145,13 @@ Power
 =============  ===============  ======================================  ==========
 workload       power            ratio                                   limit
 =============  ===============  ======================================  ==========
-full load      118.44 mW        reference                               
-idle           16.23 mW         14.9% of full load's standard cells     15%
-black only     32.13 mW         27.1% of full load                      40%
+full load      118.68 mW        reference                               
+idle           15.34 mW         13.9% of full load's standard cells     15%
+black only     31.71 mW         26.7% of full load                      40%
 =============  ===============  ======================================  ==========
 
 The figures come from zero-delay gate-level activity of the testbench's three
-workloads on the final netlists and SPEF at TT (``signoff_2``). They rest on
+workloads on the final netlists and SPEF at TT (``signoff_2``, fourth attempt). They rest on
 the SRAMs' typical-only Liberty and are estimates.
 
 Clocks
@@ -294,16 +295,18 @@ What was not checked
   top the partition was traced to its pins and not checked inside.
 * The flow's own ``make lvs`` cannot run as installed, because the ASAP7
   platform defines no KLayout LVS deck.
-* The top's clock slew at TT is 65.8 ps against 60 ps at one register of the
-  broadcast bank (``u_broadcast_a.pix_rgb[61]``), whose leaf net spans 85 um.
-  Sign-off's slack, which is timed with that slew, passes at the register.
-* The project's flat timing puts the top's ingress bank 31.1 ps before the
-  flat mean clock arrival at FF, against its own bound of 30 ps. Every flat
+* The top misses hold by 1.0 ps at FF from ``scan_in[1]`` to the SI pin of
+  ``u_table.g_slot[2].word_q[46]``, in func and shift. In release 1.0 the top instead failed on the clock slew
+  of one register (65.8 ps against 60 ps at TT), which the fourth attempt
+  mended.
+* The project's flat timing puts the top's ingress bank 30.7 ps before the
+  flat mean clock arrival at SS, against its own bound of 30 ps. Every flat
   path passes.
-* Idle power is within the 15% limit but not at the 13% aimed for margin.
-* ``signoff run --release`` fails at the top on the clock pin above and
-  passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).
-* The top's utilization is 49.0% from the synthesised area and 53.3% placed,
+* Idle power is 13.9% of full load, within the 15% limit but not at the 13%
+  aimed for margin.
+* ``signoff run --release`` of release 1.0 fails at the top on that clock
+  pin and passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).
+* The top's utilization is 49.0% from the synthesised area and 53.2% placed,
   against the 54% that the plan started from, with the partitions and the
   channels between them left out (``signoff_2``).
 * The SRAMs are typical-only, so power, IR drop and every timing path through

@@ -574,12 +574,14 @@ the same corner, over 6,000 ns of the ``idle`` run and over two line periods
 ==========  ============================  ==========  ==========  ==========  ==========================
 workload    window                        cells (mW)  SRAMs (mW)  total (mW)  against full load
 ==========  ============================  ==========  ==========  ==========  ==========================
-full load   band-closing line, 1,023 ns   90.63       27.83       118.46      reference
-idle        6,000 ns without lines        13.51       2.71        16.22       cells, 14.9% (at most 15%)
-black only  two lines of 2,650 cycles     27.34       4.80        32.14       total, 27.1% (at most 40%)
+full load   band-closing line, 1,023 ns   90.85       27.83       118.68      reference
+idle        6,000 ns without lines        12.63       2.71        15.34       cells, 13.9% (at most 15%)
+black only  two lines of 2,650 cycles     26.91       4.80        31.71       total, 26.7% (at most 40%)
 ==========  ============================  ==========  ==========  ==========  ==========================
 
-These figures come from the databases of run ``signoff_1``. For IR analysis
+These figures come from the databases of run ``signoff_2`` (fourth attempt).
+The derivation of the IR figures below keeps those of ``signoff_1``, which
+differ from them by less than 0.3 mW. For IR analysis
 the SRAMs do not keep their Liberty figure. Each 256x128 counts 5 mW and each
 256x64 and 256x32 counts 3 mW, their power when accessed every cycle, so full
 load for the grid is 90.63 mW of cells and 95 mW of SRAMs, 185.65 mW in all,

@@ -115,6 +115,16 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   of the top
                   (after the
                   swap)
+`signoff_2`_      global       +22.22           0             n/a        0                 n/a    n/a
+                  route, top,
+                  fourth
+                  attempt
+`signoff_2`_      detailed     -10.7            -12.5         -6.4       0                 0      n/a
+                  route, top
+`signoff_2`_      sign-off     +13.0            0             -1.0       0                 0      3,544
+                  of the top
+                  (after the
+                  swap)
 `top_clock_1`_    global       +7.46            n/a           +5.23      0                 n/a    n/a
                   route, top,
                   gates split

@@ -303,3 +303,189 @@ the two failures, after it has written the hand-off. DRC covers a fifth of
 the die's windows, LVS traces metal to pins and extracts no device, and the
 SRAMs have typical timing only. The release run of both levels is recorded in
 `release_1_0 <release_1_0.rst>`_.
+
+Fourth attempt, at 8a6c660
+--------------------------
+
+This attempt takes two changes into the top. The tree step splits a clock
+gate's registers where they lie more than 30 um apart, and builds its delay
+chains from the SLVT BUFx2, as trialled in `top_clock_1 <top_clock_1.rst>`_
+for the third attempt's wide leaf and its ingress bank at FF. The ingress
+register's data gates now open only on an accepted beat. That is an RTL
+change, and its reason is the idle window's instance powers of the third
+attempt (``make power-figures``, ``idle/instances.tsv``): the ingress
+register's 396 data flops were clocked on every idle cycle, because their
+gates opened whenever a beat could be taken, and they and their gates' trees
+were the largest part of the top's idle power.
+
+===============================================  ==================
+top cells in the third attempt's idle window     power (mW)
+===============================================  ==================
+ingress data registers (396 flops)               0.50
+trees below the three ingress data gates         0.42
+the top's other registers, 568 clocked           0.61
+delay chains (271 BUFx2)                         0.41
+leaf buffers of the ungated lane tree            0.38
+===============================================  ==================
+
+Since the top's tree change adds delay buffers, its power could have taken
+idle over 15%, and the ingress change gives it room.
+
+A fresh clone was taken at 938a69d, and ``make signoff SIGNOFF_ARGS=--record``
+started there. While the partition built, the clone was brought forward to
+11d7ff2 (the ingress change), which touches no file of the partition. Two
+faults then stopped the top, and each time ``make signoff`` started again in
+the same clone. The partition was up to date at each start and was not built
+again, and its sign-off ran again at each start with the same verdict. The
+top's stages have no content stamps and were all built again.
+
+- The top's floorplan stopped because the bumps moved. The ingress change
+  adds 40 cells to the top's synthesis, the west lane widens by one site and
+  the die by 0.054 um, and every bump moves 0.027 um east. The bumps were
+  written again (31e9196).
+- The top's tree step stopped in ``cts_repair.tcl`` with ``invalid command
+  name "NULL"``. With the gates split, the east lane's tap had a single sink,
+  which the tree builder leaves unbuffered, and the balance found no head for
+  it. Such a sink is now headed by its tap (8a6c660).
+
+The partition built to the same design as in the third attempt. Its detailed
+route ended with no marker after six iterations with the same counts
+(25,322, 5,295, 4,586, 138, 8, 0), its sign-off read +11.5 ps of setup and
++4.4 ps of hold, and ``signoff run --release`` gave SIGNOFF PASS with 29
+checks, record included.
+
+The top's tree step made 14 gate copies, where the third attempt made 11,
+and 352 delay buffers (218 within taps and 134 between them). Global routing
+ended with no overflow at +22.22 ps of setup. The detailed route took 52
+minutes and ended with no marker after seven iterations (11,917, 2,264,
+1,699, 69, 11, 11, 0), and the swap to SL brought setup from -10.7 to
++13.0 ps:
+
+.. code-block:: text
+
+    eco routed: setup -10.7, tns -12.5, hold -6.4, slew 12 pins
+    eco round 1, 23 swapped: setup 13.0, tns 0.0, hold -6.4, slew 12 pins
+    eco slew drivers, 10 swapped: setup 13.0, tns 0.0, hold -6.4, slew 0 pins
+    eco: 33 cells swapped to SL
+
+.. image:: signoff_2_4.png
+   :width: 480
+
+The top's sign-off fails on one hold path, by 1.0 ps:
+
+.. code-block:: text
+
+    FAIL  slack        43 of 45 items passed, 112 s
+          fail hold/func/FF: -0.001045 ns (at least 0), scan_in[1] to u_table.g_slot[2].word_q[46]$_DFFE_PP_/SI; 1 of 9981 endpoints miss
+          fail hold/shift/FF: -0.001045 ns (at least 0), scan_in[1] to u_table.g_slot[2].word_q[46]$_DFFE_PP_/SI; 1 of 9977 endpoints miss
+    FAIL  clocks       16 of 18 items passed, 403 s
+          fail pending/slew/func/TT: nothing fails under the pending row mnd_top:clocks:slew/func/TT: remove the row
+          fail pending/slew/shift/TT: nothing fails under the pending row mnd_top:clocks:slew/shift/TT: remove the row
+    PASS  mutants      2 of 2 items passed, 1885 s
+    PASS  drc          3 of 3 items passed, 2367 s
+    SIGNOFF FAIL mnd_top (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock pin of the third attempt is mended. Every clock pin of the top now
+meets 60 ps at TT, and clocks fails only because the two pending rows of that
+pin were still listed, which sign-off asks to remove. They are removed.
+
+The hold miss is a scan input. ``scan_in[1]`` reaches the SI pin of a table
+register through two HB2xp67 hold buffers and the input buffer, and its
+budget counts from the top's mean clock arrival (404 ps at FF in the flow's
+timing), while this register's leaf comes 80 ps later. Hold repair works on the
+estimated wires of global routing with a 10 ps margin, and on the routed
+wires this path came out short. The flow's own figure on the routed database was -6.4 ps, and the SL swap of the
+ECO stage acts on setup and slew only. The ECO stage now has a third round
+that swaps the logic cells of paths under 3 ps of hold to their R twins, where
+the paths through them keep 100 ps of setup. On this database it swaps 12
+cells and takes the flow's hold figure to -2.6 ps, with setup unchanged
+(``eco hold, 12 swapped to R: setup 13.0, tns 0.0, hold -2.6, slew 0 pins``).
+Sign-off, which read 5.4 ps more than the flow on this path, has not been run
+on the result.
+
+Every other check of the top passes: +13.0 ps of setup, 204.08 mW of power
+(the SRAMs counted twice, as before), IR drop of 1.58% (VDD) and 1.03% (VSS)
+at full load against 2.0%, and the mutants at 26 of 30 and 16 of 20 in
+control, with the same survivors as the bench run before the build.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======  ==============================================================
+check                  result  figures
+=====================  ======  ==============================================================
+scan shift, partition  pass    12 chains, the longest 565
+scan shift, top        pass    31,154 flops through both levels, the longest chain 1,297
+four-state             pass    no control output unknown after reset, 36 register transfers
+SLVT share             pass    ``mnd_ink`` 15.9%, ``mnd_top`` 8.6% (cap 25%)
+power figures          pass    full load 118.68 mW, idle 15.34 mW, black-only 31.71 mW;
+                               idle/full for standard cells 13.9% (at most 15%),
+                               black-only/full 26.7% (at most 40%); scorer SRAMs
+                               clocked only in reset, sweep and band-closing lines
+IR maps                pass    at 1.25 times full load: ``mnd_ink`` 0.279% (VDD) and
+                               0.254% (VSS), ``mnd_top`` 0.870% and 0.409%,
+                               through both levels 1.149% and 0.663% against 3%
+flat timing            fail    every path meets timing; the top's ingress bank lies
+                               30.7 ps before the flat mean at SS, against 30 ps
+=====================  ======  ==============================================================
+
+The power figures and IR maps rest on the SRAMs' typical-only Liberty and
+are estimates. Idle power fell by 0.90 mW, all of it in the top's own cells
+(3.84 to 2.94 mW with its SRAMs), as the instance powers had predicted.
+
+.. code-block:: text
+
+      mode  corner  setup WNS          TNS   hold WNS          TNS  (ps)
+      func  slow         12.6          0.0        8.8          0.0
+      func  fast        200.2          0.0        0.1          0.0
+      shift slow         62.1          0.0        8.8          0.0
+      shift fast        412.2          0.0        0.1          0.0
+      model slow          7.4          0.0       16.8          0.0
+      model fast        161.4          0.0      -13.6        -71.7
+      top ingress           468   750.7   777.3   806.4    -30.7   +25.0   (func/slow)
+      top ingress           468   430.9   447.2   467.9    -25.8   +11.3   (func/fast)
+    func/slow: top ingress bank 30.7 ps from the mean arrival (at most 30)
+
+At FF the bank is now within the bound (-25.8 to +11.3 ps, against -31.1 to
+-19.9 ps in the third attempt), so the SLVT chains did what they were for.
+At SS it now spreads over 55.7 ps, from 30.7 ps early to 25.0 ps late, and
+that spread has not been traced. The session that times the top against the
+partition's Liberty views (``model``) reads -13.6 ps of hold at FF on the
+same scan input path and on a few ingress data inputs. The flat script
+reports that figure but does not judge it, and it read +2.8 ps in the third
+attempt.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+============================  ==========================  ==========================
+figure                        third attempt               fourth attempt
+============================  ==========================  ==========================
+``mnd_ink`` verdict           SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks
+``mnd_top`` verdict           SIGNOFF FAIL (clocks)       SIGNOFF FAIL (slack, hold)
+top cells after synthesis     21,274                      21,314
+top clock pin slew, TT        65.8 ps (one pin over)      every pin within 60 ps
+top delay buffers             271                         352
+top detailed route            0 markers, 8 iterations     0 markers, 7 iterations
+top setup, hold (sign-off)    +22.46 ps, +5.95 ps         +13.0 ps, -1.0 ps
+cells swapped on the route    295 to SL                   33 to SL
+flat ingress bank, FF         -31.1 to -19.9 ps           -25.8 to +11.3 ps
+flat ingress bank, SS         -20.8 to -1.4 ps            -30.7 to +25.0 ps
+idle / full load              14.9%                       13.9%
+black-only / full load        27.1%                       26.7%
+IR maps, VDD and VSS          1.154%, 0.660%              1.149%, 0.663%
+top mutants                   26 of 30, 17 of 20          26 of 30, 16 of 20
+============================  ==========================  ==========================
+
+Not passing
+~~~~~~~~~~~
+
+The top misses hold by 1.0 ps on one scan input path, and flat timing
+misses its own bank bound at SS by 0.7 ps, so the design is not signed off.
+Both are in ``signoff/pending`` with the idle margin (13.9% against the 13%
+aimed), the top's utilization (53.2%) and the locked cell counts. The hold
+round of the ECO stage was run on this build's routed database only. The
+top's release run was started and stopped once its sign-off had failed, so
+release 1.0 stays the last release. DRC covers part of the die's windows,
+LVS traces metal to pins and extracts no device, and the SRAMs have typical
+timing only.
