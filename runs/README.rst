@@ -153,6 +153,11 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   buffers
                   beside
                   their gates
+`idle_gates_7`_   global       +1.6             n/a           +8.4       0                 n/a    n/a
+                  route, SRAM
+                  gates and
+                  clk port
+                  buffered
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -185,6 +190,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_4: idle_gates_4.rst
 .. _idle_gates_5: idle_gates_5.rst
 .. _idle_gates_6: idle_gates_6.rst
+.. _idle_gates_7: idle_gates_7.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
