@@ -1,5 +1,5 @@
 mnd_ink with the band unit's control gates, seventh trial to global route
-========================================================================
+=========================================================================
 
 The sixth trial (`idle_gates_6 <idle_gates_6.rst>`_) met the 60 ps slew limit
 on every clock tree pin at TT and FF, but left 31 pins over it at SS. The
