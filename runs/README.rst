@@ -158,6 +158,16 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   gates and
                   clk port
                   buffered
+`top_clock_2`_    global       +20.53           0             +8.82      0                 n/a    n/a
+                  route, top,
+                  trunk
+                  repeated
+`top_clock_2`_    detailed     -22.5            -498.8        -1.9       0                 0      n/a
+                  route, top
+`top_clock_2`_    ECO, top     +16.3            0             +1.4       n/a               0      n/a
+`top_clock_2`_    sign-off     +16.3            0             +2.6       n/a               n/a    n/a
+                  slack of
+                  the top
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -186,6 +196,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _signoff_2: signoff_2.rst
 .. _idle_gates_2: idle_gates_2.rst
 .. _top_clock_1: top_clock_1.rst
+.. _top_clock_2: top_clock_2.rst
 .. _idle_gates_3: idle_gates_3.rst
 .. _idle_gates_4: idle_gates_4.rst
 .. _idle_gates_5: idle_gates_5.rst
