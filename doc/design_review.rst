@@ -213,12 +213,14 @@ flow run.
        hold -13.6 ps at FF, clock slew 98 ps at TT), so they were taken out
        again. Three trials to global route then mended the pass registers'
        tree, split the clock leaves that the gates left spread over the
-       partition and shortened long branch nets, and two more mended the
+       partition and shortened long branch nets, two more mended the
        band gates' first level, so that every pin of the gated tree meets
-       the clock slew limit at TT at global route. The gated partition has
-       not been routed and signed off yet. At the top the ingress data
+       the clock slew limit at TT at global route, and a sixth buffered the
+       SRAM gates and the clk port. That partition was routed, and its
+       clocks pass sign-off, but it misses hold by 9.0 ps at FF on one pass
+       path, and it has not been built into the top. At the top the ingress data
        gates now open only on an accepted beat, which took idle from 14.9%
        to 13.9% of full load.
      - ``signoff_2`` (the first attempt with the gates, and the fourth
        attempt with the ingress gates), ``idle_gates_2`` to
-       ``idle_gates_6`` and the power figures of each clean build.
+       ``idle_gates_7`` and the power figures of each clean build.

@@ -10,12 +10,11 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. In run ``signoff_2`` (fourth attempt), rebuilt
-from a clean checkout at both levels, the partition is signed off and the top
-fails sign-off on one scan input path, whose hold at FF misses by 1.0 ps.
-Flat timing meets every path but misses its own 30 ps bound on the ingress
-bank's clock at SS by 0.7 ps. The hand-off views of release 1.0 come from the
-third attempt. These and the other open items are listed under `What
+The block is not signed off. In run ``signoff_2`` (fifth attempt), rebuilt
+from a clean checkout at both levels, both the partition and the top are
+signed off. Flat timing meets every path but misses its own 30 ps bound on
+the ingress bank's clock at SS by 0.7 ps. The hand-off views of release 1.0
+come from the third attempt. These and the other open items are listed under `What
 was not checked`_. Every figure below names the run it comes from.
 
 Views
@@ -210,11 +209,11 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 1 ns to every register, with no hold check, because they are asserted
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
-(``signoff_2``: +22.46 ps setup and +5.95 ps hold at the top, +11.5 ps and
-+4.4 ps in the partition). Timed flat in one session, with the partition in
-each of its four places, the same databases meet every budget at both
-corners in both modes (+17.7 ps setup at SS and +1.9 ps hold at FF in func,
-``signoff_2``).
+(``signoff_2``, fifth attempt: +13.0 ps setup and +2.8 ps hold at the top,
++11.5 ps and +4.4 ps in the partition). Timed flat in one session, with the
+partition in each of its four places, the same databases meet every budget at
+both corners in both modes (+12.6 ps setup at SS and +0.1 ps hold at FF in
+func).
 
 The partition's Liberty views hold single values at each pin, so they do
 not follow the slew that the top drives into a pin or the on-chip variation
@@ -295,10 +294,11 @@ What was not checked
   top the partition was traced to its pins and not checked inside.
 * The flow's own ``make lvs`` cannot run as installed, because the ASAP7
   platform defines no KLayout LVS deck.
-* The top misses hold by 1.0 ps at FF from ``scan_in[1]`` to the SI pin of
-  ``u_table.g_slot[2].word_q[46]``, in func and shift. In release 1.0 the top instead failed on the clock slew
-  of one register (65.8 ps against 60 ps at TT), which the fourth attempt
-  mended.
+* In release 1.0 the top failed on the clock slew of one register (65.8 ps
+  against 60 ps at TT), which the fourth attempt of ``signoff_2`` mended. That
+  attempt then missed hold by 1.0 ps at FF on a scan input path, which the
+  ECO stage's hold round mended in the fifth. No release has been made from
+  the fifth attempt.
 * The project's flat timing puts the top's ingress bank 30.7 ps before the
   flat mean clock arrival at SS, against its own bound of 30 ps. Every flat
   path passes.

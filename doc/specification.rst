@@ -579,7 +579,8 @@ idle        6,000 ns without lines        12.63       2.71        15.34       ce
 black only  two lines of 2,650 cycles     26.91       4.80        31.71       total, 26.7% (at most 40%)
 ==========  ============================  ==========  ==========  ==========  ==========================
 
-These figures come from the databases of run ``signoff_2`` (fourth attempt).
+These figures come from the databases of run ``signoff_2`` (fourth attempt), and the fifth
+attempt gave the same figures.
 The derivation of the IR figures below keeps those of ``signoff_1``, which
 differ from them by less than 0.3 mW. For IR analysis
 the SRAMs do not keep their Liberty figure. Each 256x128 counts 5 mW and each

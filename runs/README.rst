@@ -125,6 +125,10 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   of the top
                   (after the
                   swap)
+`signoff_2`_      sign-off     +13.0            0             +2.8       0                 0      3,544
+                  of the top,
+                  fifth
+                  attempt
 `top_clock_1`_    global       +7.46            n/a           +5.23      0                 n/a    n/a
                   route, top,
                   gates split
@@ -158,6 +162,14 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   gates and
                   clk port
                   buffered
+`idle_gates_7`_   final        +9.6             n/a           -7.4       0                 0      n/a
+                  stage of
+                  the gated
+                  partition
+`idle_gates_7`_   sign-off     +15.3            n/a           -9.0       n/a               n/a    n/a
+                  slack of
+                  the gated
+                  partition
 `top_clock_2`_    global       +20.53           0             +8.82      0                 n/a    n/a
                   route, top,
                   trunk

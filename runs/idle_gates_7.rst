@@ -165,5 +165,28 @@ Detailed routing, extraction, the final stage, sign-off, the power figures,
 the benches and the top were not run on this trial. The figures above are
 estimates from global routing.
 
+Detailed route and sign-off timing
+----------------------------------
+
+The trial's partition was then taken on in its clone through detailed
+route, ECO, final stage and views. The detailed route ended with no marker
+after six iterations (24,376, 4,949, 3,968, 172, 13, 0), and the flow's final
+report read +9.6 ps of setup and -7.4 ps of hold. Sign-off ran ``slack`` and
+``clocks`` only (``signoff run signoff/mnd_ink.toml --only slack,clocks``):
+
+.. code-block:: text
+
+    FAIL  slack        32 of 36 items passed
+          fail hold/func/TT: -0.002291 ns (at least 0), pix_next[2] to fwd_next[2]$_DFF_P_/D; 1 of 14108 endpoints miss
+          fail hold/func/FF: -0.009012 ns (at least 0), pix_next[2] to fwd_next[2]$_DFF_P_/D; 2 of 14108 endpoints miss
+    PASS  clocks       10 of 10 items passed
+    figures: period_ns=1 setup_slack_ns=0.015252 hold_slack_ns=-0.009012
+
+Every clock check passes on the routed trial, so the tree that six trials
+built now meets sign-off. What remains is hold on the pass path from
+``pix_next`` to ``fwd_next`` (shift as func), which the sixth trial read at
++16.8 ps at global route. That path was not traced. The top, the power
+figures and the rest of sign-off were not run on this partition.
+
 The trial's RTL and scripts are those of d16c628, which was taken out again
 in the next commit, and the partition keeps the design of ``signoff_2``.

@@ -26,7 +26,7 @@ mnd_top,core_area_um2,116005
 mnd_top,die_area_um2,116459
 mnd_top,excepted_endpoints,1724
 mnd_top,exceptions,10
-mnd_top,hold_slack_ns,-0.001045
+mnd_top,hold_slack_ns,0.002782
 mnd_top,max_delays_ns,1
 mnd_top,period_ns,1
 mnd_top,power_mw,204.077

@@ -489,3 +489,134 @@ top's release run was started and stopped once its sign-off had failed, so
 release 1.0 stays the last release. DRC covers part of the die's windows,
 LVS traces metal to pins and extracts no device, and the SRAMs have typical
 timing only.
+
+Fifth attempt, at 65e206b
+-------------------------
+
+This attempt adds one change to the fourth: the ECO stage's hold round, which
+swaps the logic cells of paths under 3 ps of hold to their R twins where the
+paths through them keep 100 ps of setup (46b8e7a). A fresh clone was taken at
+65e206b and ``make signoff SIGNOFF_ARGS=--record`` started there.
+
+The partition's detailed route was killed once by the kernel for lack of
+memory, while a trial partition routed beside it. ``make signoff`` then
+started again in the same clone, and the partition went on from its detailed
+route. Its netlist, LEF and Liberty views came out identical to the fourth
+attempt's, byte for byte, with the same route counts (25,322, 5,295, 4,586,
+138, 8, 0), and it is SIGNOFF PASS with 28 checks, +11.5 ps of setup and
++4.4 ps of hold.
+
+The top also built to the fourth attempt's design up to its route, with the
+same route counts, and the hold round then swapped 12 cells:
+
+.. code-block:: text
+
+    eco routed: setup -10.7, tns -12.5, hold -6.4, slew 12 pins
+    eco round 1, 23 swapped: setup 13.0, tns 0.0, hold -6.4, slew 12 pins
+    eco slew drivers, 10 swapped: setup 13.0, tns 0.0, hold -6.4, slew 0 pins
+    eco hold, 12 swapped to R: setup 13.0, tns 0.0, hold -2.6, slew 0 pins
+    eco: 45 cells swapped
+
+.. image:: signoff_2_4.png
+   :width: 480
+
+The picture drawn again from this attempt's final database is identical to
+the fourth attempt's, byte for byte, so the record keeps the one file.
+
+The top's sign-off within ``make signoff`` passed every check but one, and
+that one failed only because two pending rows no longer had a miss under
+them:
+
+.. code-block:: text
+
+    FAIL  slack        45 of 47 items passed, 84 s
+          fail pending/hold/func/FF: nothing fails under the pending row mnd_top:slack:hold/func/FF: remove the row
+          fail pending/hold/shift/FF: nothing fails under the pending row mnd_top:slack:hold/shift/FF: remove the row
+
+The rows were removed (44bf3e5), and ``signoff run signoff/mnd_top.toml
+--record`` ran again on the same databases, from a clone at that commit whose
+``build`` folder was the fifth attempt's:
+
+.. code-block:: text
+
+    PASS  slack        45 of 45 items passed, 496 s
+    PASS  clocks       16 of 16 items passed, 661 s
+    PASS  mutants      2 of 2 items passed, 3065 s
+    PASS  drc          3 of 3 items passed, 3374 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.012997 hold_slack_ns=0.002782 ...
+    SIGNOFF PASS mnd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The hold round thus mends the scan input path of the fourth attempt, and
+sign-off's worst hold at the top is now +2.8 ps. Both levels are SIGNOFF
+PASS from one clean build. Every other figure of the top is as in the fourth
+attempt: +13.0 ps of setup, IR drop of 1.58% (VDD) and 1.03% (VSS) at full
+load against 2.0%, and the mutants at 26 of 30 and 16 of 20 in control.
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======  ==============================================================
+check                  result  figures
+=====================  ======  ==============================================================
+scan shift, partition  pass    12 chains, 6,775 flops, the longest 565
+scan shift, top        pass    31,154 flops through both levels, the longest chain 1,297
+four-state             pass    no control output unknown after reset, 36 register transfers
+SLVT share             pass    ``mnd_ink`` 15.9%, ``mnd_top`` 8.6% (cap 25%)
+power figures          pass    full load 118.68 mW, idle 15.34 mW, black-only 31.71 mW;
+                               idle/full for standard cells 13.9% (at most 15%),
+                               black-only/full 26.7% (at most 40%); scorer SRAMs
+                               clocked only in reset, sweep and band-closing lines
+IR maps                pass    at 1.25 times full load (232.34 mW): ``mnd_ink`` 0.279%
+                               (VDD) and 0.254% (VSS), ``mnd_top`` 0.871% and 0.409%,
+                               through both levels 1.150% and 0.663% against 3%
+flat timing            fail    every path meets timing; the top's ingress bank lies
+                               30.7 ps before the flat mean at SS, against 30 ps
+=====================  ======  ==============================================================
+
+The R swaps moved none of the power figures at the printed precision, and
+the VDD map by 0.001 point. Flat timing reads as in the fourth attempt,
+because the top's tree is the same. The model session (the top against the
+partition's views) now reads -9.8 ps of hold at FF, against -13.6 ps before,
+and the flat script prints that figure without judging it.
+
+.. code-block:: text
+
+      mode  corner  setup WNS          TNS   hold WNS          TNS  (ps)
+      func  slow         12.6          0.0        8.8          0.0
+      func  fast        200.2          0.0        0.1          0.0
+      shift slow         62.1          0.0        8.8          0.0
+      shift fast        412.2          0.0        0.1          0.0
+      model fast        161.4          0.0       -9.8        -47.2
+      top ingress           468   750.7   777.3   806.4    -30.7   +25.0   (func/slow)
+    func/slow: top ingress bank 30.7 ps from the mean arrival (at most 30)
+
+The bank's spread at SS is traced in `top_clock_2 <top_clock_2.rst>`_. Its
+routed trial brings every bank within the bound at both corners, but moves
+flat hold at FF to -11.7 ps, so it is not in this build.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+============================  ==========================  ==========================
+figure                        fourth attempt              fifth attempt
+============================  ==========================  ==========================
+``mnd_ink`` verdict           SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks
+``mnd_top`` verdict           SIGNOFF FAIL (slack, hold)  SIGNOFF PASS, 29 checks
+top hold, sign-off (FF)       -1.0 ps                     +2.8 ps
+top setup, sign-off (SS)      +13.0 ps                    +13.0 ps
+cells swapped on the route    33 to SL                    33 to SL, 12 to R
+flat ingress bank, SS         -30.7 to +25.0 ps           -30.7 to +25.0 ps
+idle / full load              13.9%                       13.9%
+IR maps, VDD and VSS          1.149%, 0.663%              1.150%, 0.663%
+============================  ==========================  ==========================
+
+Not passing
+~~~~~~~~~~~
+
+Flat timing misses its own bank bound at SS by 0.7 ps, so the design is not
+signed off. That miss is in ``signoff/pending`` with the idle margin (13.9%
+against the 13% aimed), the top's utilization (53.2%) and the locked cell
+counts. The release runs were not made on this build, so release 1.0 stays
+the last release. DRC covers part of the die's windows, LVS traces metal to
+pins and extracts no device, and the SRAMs have typical timing only.
