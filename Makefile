@@ -146,7 +146,8 @@ $(INK_RESULTS)/6_final.gds: $(INK_RESULTS)/6_final.odb
 # parasitics that the final report extracted from it. Each corner is written
 # in a session of its own, from constraints without the driving cells.
 INK_VIEW_SCRIPTS := flow/mnd_ink/views.tcl
-INK_VIEWS := $(addprefix $(INK_RESULTS)/,mnd_ink.lef mnd_ink_slow.lib mnd_ink_fast.lib mnd_ink_typ.lib)
+INK_VIEWS := $(addprefix $(INK_RESULTS)/,mnd_ink.lef mnd_ink_slow.lib mnd_ink_fast.lib mnd_ink_typ.lib \
+	mnd_ink_slow_clock.txt mnd_ink_fast_clock.txt mnd_ink_typ_clock.txt)
 
 ink-views: $(INK_VIEWS)
 

@@ -187,13 +187,26 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# Repeaters keep each trunk wire within 40 um. Unrepeated, the three
+# wires of 80 to 110 um read 6 to 12 ps slower each once routed than the
+# global route's estimate, on which the taps are balanced, and the east
+# partitions' clock came 34 ps late.
+set trunk_step 40.0
 set west_pins_x [lindex [centroid [dict get $regions west_pins]] 0]
 set east_pins_x [lindex [centroid [dict get $regions east_pins]] 0]
 set chain {}
 set net $root_net
+set from $lane_middle
+set repeaters 0
 foreach {name x} [list west $west_pins_x middle $column_gap east $east_pins_x] {
+  set pieces [expr {int(ceil(abs($x - $from) / $trunk_step))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set repeater_x [expr {$from + ($x - $from) * $piece / $pieces}]
+    set net [add_buffer clock_trunk_repeater_[incr repeaters] $trunk_master $repeater_x $gap_middle $net]
+  }
   set net [add_buffer clock_trunk_$name $trunk_master $x $gap_middle $net]
   dict set chain $name $net
+  set from $x
 }
 
 # Taps, each at its sinks' centre and fed from the nearest trunk node
@@ -234,4 +247,4 @@ foreach inst [$block getInsts] {
 # stands, backslashes included, so the names are joined, not listed.
 set clock_nets [join [concat $tap_nets $gated_nets reg_clk] " "]
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) -clk_nets {$clock_nets}"
-puts "cts: trunk of [expr {[dict size $chain] + 1}] buffers, [llength $tap_nets] taps, [llength $gated_nets] gated nets"
+puts "cts: trunk of [expr {[dict size $chain] + $repeaters + 1}] buffers, [llength $tap_nets] taps, [llength $gated_nets] gated nets"

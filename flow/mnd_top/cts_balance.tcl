@@ -1,8 +1,8 @@
 # Clock balance of mnd_top
 
 # Every register should see the clock when the partitions' registers do,
-# that is at their clk pins' arrival plus the insertion delay of the
-# partition's view at the same corner. The tree builder grows a tree below
+# that is at their clk pins' arrival plus the mean clock latency of the
+# partition's registers at the same corner. The tree builder grows a tree below
 # each tap and each clock gate but balances none against another, so chains
 # of delay buffers are added in two passes. Within each tap, each clock
 # gate's registers and the tap's plain registers are brought to the tap's
@@ -19,23 +19,25 @@ set block [ord::get_db_block]
 # against the partitions' at FF than at SS. The SLVT BUFx2 keeps 60%.
 set delay_master BUFx2_ASAP7_75t_SL
 
-# Insertion delay of the partition's views, rise, in ps
-proc view_insertion {path} {
-  set view [open $path]
-  set text [read $view]
-  close $view
-  set values {}
-  set pattern {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-      error "no $kind in $path"
-    }
-    lappend values $value
+# Mean clock latency of the partition's registers, in ps, which its views
+# step writes beside each Liberty view. The view's own insertion delay is the
+# midpoint of its earliest and latest register, 15 ps under the mean at SS,
+# and the flat mean arrival is mostly the partitions' registers.
+proc partition_latency {view} {
+  set path [file rootname $view]_clock.txt
+  if {![file exists $path]} {
+    error "no clock latency beside $view"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  set file [open $path]
+  set value [string trim [read $file]]
+  close $file
+  if {![string is double -strict $value]} {
+    error "$path holds no latency"
+  }
+  return $value
 }
-set ::partition_delay [dict create slow [view_insertion $::env(MND_INK_SLOW_LIB)] \
-  fast [view_insertion $::env(MND_INK_FAST_LIB)]]
+set ::partition_delay [dict create slow [partition_latency $::env(MND_INK_SLOW_LIB)] \
+  fast [partition_latency $::env(MND_INK_FAST_LIB)]]
 
 # An SRAM's clock aims 40 ps ahead of its registers, which spares its inputs
 # (about 50 ps of hold) a string of hold buffers.
@@ -180,6 +182,16 @@ proc add_delays {name count master} {
   }
 }
 
+# A chain is stacked on its head's spot, so it is measured only once it is
+# legal. In a full lane, legalisation spread a 20-buffer chain far enough to
+# add 38 ps, which a measurement of the stacked chain missed.
+proc legalize {} {
+  source [file join $::balance_dir region_members.tcl]
+  detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)
+  estimate_parasitics -placement
+}
+set ::balance_dir [file dirname [info script]]
+
 # The delay of one buffer of a chain, per corner, at first a guess and
 # then what the first round gave
 set ::step {slow 15.0 fast 9.0}
@@ -234,7 +246,7 @@ proc balance {level master} {
     if {!$added} {
       break
     }
-    estimate_parasitics -placement
+    legalize
 
     # Measured step
     set after [expr {$level eq "tap" ? [tap_means] : [group_means]}]
@@ -291,7 +303,7 @@ dict for {key entry} [group_means] {
 set ::clock_delays 0
 set in_taps [balance group $delay_master]
 set between_taps [balance tap $delay_master]
-puts [format "clock balance: partition insertion %.1f ps slow, %.1f ps fast, %d delay buffers within taps, %d between taps" \
+puts [format "clock balance: partition latency %.1f ps slow, %.1f ps fast, %d delay buffers within taps, %d between taps" \
   [dict get $::partition_delay slow] [dict get $::partition_delay fast] $in_taps $between_taps]
 dict for {key entry} [group_means] {
   puts [format "clock group %-20s %-45s %7.1f %7.1f %5d" {*}$key {*}$entry]
