@@ -40,6 +40,16 @@ set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
+# Hold margin in the flow for what the top's own timing can't see. The
+# partition's Liberty views hold one delay an arc, which the flat run found
+# up to 14 ps longer than its shortest path from the partition's clock pin
+# to scan_out at FF (runs/top_clock_2.rst), so the flow takes 5% more off
+# them for hold. Sign-off keeps the plain derates, and the flat run judges
+# these paths.
+if {$mode eq "flow"} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */mnd_ink]
+}
+
 # test mode
 if {$mode eq "func"} {
   # Functional capture with the core reset from its synchroniser.
@@ -69,6 +79,24 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival reg_clk]
 
+# The port budgets count from the register nearest the mean of the top's own
+# registers, and the flat run from the register nearest the mean of every
+# register, which the partitions' registers set. The flat run found scan and
+# pixel data inputs up to 6.6 ps short of hold at FF where the top's own
+# timing met them (runs/top_clock_2.rst), so the flow's hold repair takes
+# their budgets 15 ps earlier than sign-off does. The pixel controls feed the
+# line and reset logic of the ingress and the table, whose hold repair
+# stopped 43.8 ps short with budgets 20 ps earlier, so they are taken 8 ps
+# earlier (runs/top_clock_3.rst).
+set hold_in [expr {$mode eq "flow" ? -15 : 0}]
+set hold_control [expr {$mode eq "flow" ? -8 : 0}]
+set pixel_data [get_ports {pix_rgb* pix_ref* pix_cov*}]
+set pixel_control [get_ports {pix_valid pix_line_* pix_band_close}]
+set scan_data {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend scan_data [get_ports "scan_in\[$chain\]"]
+}
+
 set core_test_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
   scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
@@ -85,7 +113,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 5000 [concat [get_ports {pix_ready sts_*}] $core_test_out]
   set_input_delay {*}$port -max 5000 $port_in
   set_output_delay {*}$port -max 5000 $port_out
-  set_input_delay {*}$core -min 0 [concat $pixel_in $core_test_in]
+  set_input_delay {*}$core -min $hold_control $pixel_control
+  set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core -min $hold_in [concat $pixel_data $scan_data]
 } else {
   set_input_delay {*}$core -max 400 $pixel_in
   set_output_delay {*}$core -max 400 [get_ports pix_ready]
@@ -96,7 +126,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$port -max 4500 [get_ports {reg_ack reg_rdata*}]
   set_input_delay {*}$port -max 5000 [get_ports scan_in[24]]
   set_output_delay {*}$port -max 5000 [get_ports scan_out[24]]
-  set_input_delay {*}$core -min 0 [concat $pixel_in $core_test_in]
+  set_input_delay {*}$core -min $hold_control $pixel_control
+  set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core -min $hold_in [concat $pixel_data $scan_data]
 }
 set_output_delay {*}$core -min 0 [concat [get_ports {pix_ready sts_*}] $core_test_out]
 set_input_delay {*}$port -min 0 $port_in

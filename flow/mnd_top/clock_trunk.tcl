@@ -220,7 +220,22 @@ dict for {region iterms} $regions {
   if {$region eq "east_lane"} {
     set x $east_middle
   }
-  set tap_net [add_buffer clock_tap_$region $trunk_master $x $y [dict get $feeds $region]]
+  # The lane taps stand 31 and 52 um north and south of the root, and the
+  # heads of their delay chains, once legal, up to 63 um. The root drove
+  # those wires alone, and the south one read 34.8 ps in one global route
+  # and 66.0 ps in the next with the same tree (runs/top_clock_3.rst), so
+  # the lane feeds are repeated within the trunk's step as well.
+  set feed [dict get $feeds $region]
+  if {$region in {lane_north lane_south}} {
+    set pieces [expr {int(ceil((abs($x - $lane_middle) + abs($y - $gap_middle)) / $trunk_step))}]
+    for {set piece 1} {$piece < $pieces} {incr piece} {
+      set feed [add_buffer clock_${region}_repeater_$piece $trunk_master \
+        [expr {$lane_middle + ($x - $lane_middle) * $piece / $pieces}] \
+        [expr {$gap_middle + ($y - $gap_middle) * $piece / $pieces}] $feed]
+      incr repeaters
+    }
+  }
+  set tap_net [add_buffer clock_tap_$region $trunk_master $x $y $feed]
   foreach iterm $iterms {
     $iterm connect $tap_net
   }
