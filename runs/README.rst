@@ -180,6 +180,15 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 `top_clock_2`_    sign-off     +16.3            0             +2.6       n/a               n/a    n/a
                   slack of
                   the top
+`top_clock_3`_    clock tree,  -0.2             n/a           +0.6       n/a               n/a    n/a
+                  top, lane
+                  feeds
+                  repeated
+`top_clock_3`_    global       +20.1            0             +10.0      0                 n/a    n/a
+                  route, top
+`top_clock_3`_    global       +5.3 (flat)      0             +1.7       n/a               n/a    n/a
+                  route, flat
+                  estimate
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -209,6 +218,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_2: idle_gates_2.rst
 .. _top_clock_1: top_clock_1.rst
 .. _top_clock_2: top_clock_2.rst
+.. _top_clock_3: top_clock_3.rst
 .. _idle_gates_3: idle_gates_3.rst
 .. _idle_gates_4: idle_gates_4.rst
 .. _idle_gates_5: idle_gates_5.rst
