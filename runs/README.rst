@@ -189,6 +189,11 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 `top_clock_3`_    global       +5.3 (flat)      0             +1.7       n/a               n/a    n/a
                   route, flat
                   estimate
+`idle_gates_8`_   global       -0.9             n/a           +15.0      0                 n/a    n/a
+                  route,
+                  partition,
+                  input hold
+                  margin
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -224,6 +229,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_5: idle_gates_5.rst
 .. _idle_gates_6: idle_gates_6.rst
 .. _idle_gates_7: idle_gates_7.rst
+.. _idle_gates_8: idle_gates_8.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
