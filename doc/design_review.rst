@@ -217,10 +217,14 @@ flow run.
        band gates' first level, so that every pin of the gated tree meets
        the clock slew limit at TT at global route, and a sixth buffered the
        SRAM gates and the clk port. That partition was routed, and its
-       clocks pass sign-off, but it misses hold by 9.0 ps at FF on one pass
-       path, and it has not been built into the top. At the top the ingress data
-       gates now open only on an accepted beat, which took idle from 14.9%
-       to 13.9% of full load.
-     - ``signoff_2`` (the first attempt with the gates, and the fourth
-       attempt with the ingress gates), ``idle_gates_2`` to
-       ``idle_gates_7`` and the power figures of each clean build.
+       clocks passed sign-off, but it missed hold by 9.0 ps at FF on one pass
+       path. Rebuilt with the flow's input budgets 20 ps earlier for hold,
+       it passes sign-off's slack and clock checks, and its earlier routed
+       database with the fifth attempt's top gives idle at an estimated
+       8.2% of full load; it has not been built into the top or the main
+       line. At the top the ingress data gates now open only on an accepted
+       beat, which took idle from 14.9% to 13.9% of full load; the top's
+       trunk repeaters of the sixth attempt put it at 14.0%.
+     - ``signoff_2`` (the first attempt with the gates, and the fourth to
+       sixth attempts), ``idle_gates_2`` to ``idle_gates_8`` and the power
+       figures of each clean build.

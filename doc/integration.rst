@@ -10,10 +10,11 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. In run ``signoff_2`` (fifth attempt), rebuilt
+The block is not signed off. In run ``signoff_2`` (sixth attempt), rebuilt
 from a clean checkout at both levels, both the partition and the top are
-signed off. Flat timing meets every path but misses its own 30 ps bound on
-the ingress bank's clock at SS by 0.7 ps. The hand-off views of release 1.0
+signed off. Flat timing holds every port bank within its own 30 ps bound at
+both corners and meets setup, but misses hold at FF by 1.4 ps on three scan
+paths from a partition's ``scan_out`` into the top. The hand-off views of release 1.0
 come from the third attempt. These and the other open items are listed under `What
 was not checked`_. Every figure below names the run it comes from.
 
@@ -144,13 +145,13 @@ Power
 =============  ===============  ======================================  ==========
 workload       power            ratio                                   limit
 =============  ===============  ======================================  ==========
-full load      118.68 mW        reference                               
-idle           15.34 mW         13.9% of full load's standard cells     15%
-black only     31.71 mW         26.7% of full load                      40%
+full load      118.86 mW        reference                               
+idle           15.45 mW         14.0% of full load's standard cells     15%
+black only     31.84 mW         26.8% of full load                      40%
 =============  ===============  ======================================  ==========
 
 The figures come from zero-delay gate-level activity of the testbench's three
-workloads on the final netlists and SPEF at TT (``signoff_2``, fourth attempt). They rest on
+workloads on the final netlists and SPEF at TT (``signoff_2``, sixth attempt). They rest on
 the SRAMs' typical-only Liberty and are estimates.
 
 Clocks
@@ -209,11 +210,12 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 1 ns to every register, with no hold check, because they are asserted
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
-(``signoff_2``, fifth attempt: +13.0 ps setup and +2.8 ps hold at the top,
+(``signoff_2``, sixth attempt: +9.5 ps setup and +3.5 ps hold at the top,
 +11.5 ps and +4.4 ps in the partition). Timed flat in one session, with the
-partition in each of its four places, the same databases meet every budget at
-both corners in both modes (+12.6 ps setup at SS and +0.1 ps hold at FF in
-func).
+partition in each of its four places, the same databases meet every setup
+budget (+14.3 ps at SS in func) and every hold budget at FF but three: the
+scan inputs of ``u_merge`` fed by ``u_ink3``'s ``scan_out`` miss by up to
+1.4 ps in func and shift.
 
 The partition's Liberty views hold single values at each pin, so they do
 not follow the slew that the top drives into a pin or the on-chip variation
@@ -298,11 +300,14 @@ What was not checked
   against 60 ps at TT), which the fourth attempt of ``signoff_2`` mended. That
   attempt then missed hold by 1.0 ps at FF on a scan input path, which the
   ECO stage's hold round mended in the fifth. No release has been made from
-  the fifth attempt.
-* The project's flat timing puts the top's ingress bank 30.7 ps before the
-  flat mean clock arrival at SS, against its own bound of 30 ps. Every flat
-  path passes.
-* Idle power is 13.9% of full load, within the 15% limit but not at the 13%
+  the fifth or sixth attempt.
+* The project's flat timing misses hold at FF by 1.4 ps on three scan paths
+  from ``u_ink3``'s ``scan_out`` into ``u_merge``, which the top's own
+  sign-off meets through the partition's views. Every port bank lies within
+  the flat check's 30 ps bound at both corners (``signoff_2``, sixth
+  attempt); in the fifth attempt the ingress bank missed it by 0.7 ps and
+  every flat path passed.
+* Idle power is 14.0% of full load, within the 15% limit but not at the 13%
   aimed for margin.
 * ``signoff run --release`` of release 1.0 fails at the top on that clock
   pin and passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).

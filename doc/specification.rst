@@ -574,13 +574,14 @@ the same corner, over 6,000 ns of the ``idle`` run and over two line periods
 ==========  ============================  ==========  ==========  ==========  ==========================
 workload    window                        cells (mW)  SRAMs (mW)  total (mW)  against full load
 ==========  ============================  ==========  ==========  ==========  ==========================
-full load   band-closing line, 1,023 ns   90.85       27.83       118.68      reference
-idle        6,000 ns without lines        12.63       2.71        15.34       cells, 13.9% (at most 15%)
-black only  two lines of 2,650 cycles     26.91       4.80        31.71       total, 26.7% (at most 40%)
+full load   band-closing line, 1,023 ns   91.03       27.83       118.86      reference
+idle        6,000 ns without lines        12.74       2.71        15.45       cells, 14.0% (at most 15%)
+black only  two lines of 2,650 cycles     27.04       4.80        31.84       total, 26.8% (at most 40%)
 ==========  ============================  ==========  ==========  ==========  ==========================
 
-These figures come from the databases of run ``signoff_2`` (fourth attempt), and the fifth
-attempt gave the same figures.
+These figures come from the databases of run ``signoff_2`` (sixth attempt). The
+fourth and fifth attempts, before the top's trunk repeaters, gave 118.68, 15.34
+and 31.71 mW (13.9% and 26.7%).
 The derivation of the IR figures below keeps those of ``signoff_1``, which
 differ from them by less than 0.3 mW. For IR analysis
 the SRAMs do not keep their Liberty figure. Each 256x128 counts 5 mW and each
@@ -655,7 +656,7 @@ At the top the ``clk`` sinks lie in three places far apart: the west lane, the
 gaps and the east lane, with the partitions between them, where the top has no
 rows and only M7. A trunk is therefore placed by script: a root in the west
 lane at the height of the gap and a chain of three buffers along the gap,
-which feed seven taps (the lane north and south of the gap, the gap west and
+repeated so that no trunk wire is longer than 40 um, which feed seven taps (the lane north and south of the gap, the gap west and
 east of the column gap, the east lane, and one for each pair of partition
 ``clk`` pins). Each clock gate whose registers lie in more than one of these
 regions is split before the tree, with a copy beside each group, because the
@@ -669,12 +670,16 @@ missed the clock slew limit once routed
 group and moves beside it if it stood elsewhere. The flow grows a tree below
 each tap and below each clock gate. The pin taps
 drive their two ``clk`` pins directly, which keeps the partitions' clock as
-early as the trunk allows.
+early as the trunk allows. The root's feeds to the two lane taps are repeated
+in the same 40 um step: unrepeated, one of them read 31 ps slower in one
+global route than in the next with the same tree, and every register of the
+lane moved with it (`top_clock_3 <../runs/top_clock_3.rst>`_).
 
 The partitions set the latency. Their registers see the clock about 360 ps
 after their pins at SS, and the east pins are the last on the trunk, so the
 top's registers must arrive at about 750 ps, against 290 to 470 ps from the
-tree alone. Chains of BUFx2 delay buffers make up the difference in two
+tree alone; with the trunk repeated, at about 920 ps (`signoff_2
+<../runs/signoff_2.rst>`_, sixth attempt). Chains of BUFx2 delay buffers make up the difference in two
 passes. Within each tap, each gate's group and the plain registers' tree are
 brought to the tap's latest group, with the chain in front of the gate. Then
 each tap is brought to the latest tap with one chain in front of the tap,
@@ -685,14 +690,24 @@ hold at this latency. A chain's length is chosen for both corners at once.
 The chains use the SLVT BUFx2, whose delay scales by 0.60 from SS to FF, as
 the partitions' BUFx12 tree does. The LVT BUFx2 scales by 0.56, and with it
 the ingress bank came 31 ps ahead of the flat mean at FF
-(`signoff_2 <../runs/signoff_2.rst>`_). A partition pin counts with the mean of its view's
-shortest and longest clock tree path at the same corner. An SRAM gate aims
+(`signoff_2 <../runs/signoff_2.rst>`_). A partition pin counts with the mean clock latency of the partition's
+registers at the same corner, which the partition's views step writes beside
+each Liberty view; the view's own midpoint of its shortest and longest path
+lay 7 ps under that mean at SS (`top_clock_2 <../runs/top_clock_2.rst>`_).
+Each round of chains is legalised before the next is measured. An SRAM gate aims
 40 ps early, which spares its inputs a string of hold buffers.
 
 The port budgets are set from the mean arrival after this balance. Because
 an input's budget counts from one register's clock and the tree's common part
 earns no credit there, each ``pix_`` input needs about 90 ps of hold delay at
-SS, which the flow adds with the kit's hold buffers. The rows of the gaps,
+SS, which the flow adds with the kit's hold buffers. The flow's repair also
+takes hold margin for what the top's own timing cannot see, which flat timing
+then judges: the partition's views get a 10% early derate instead of 5%,
+since they hold one delay for each arc, and the scan and pixel data inputs
+count 15 ps earlier for hold and the pixel controls 8 ps, since the flat run
+counts its budgets from the mean of every register, the partitions' among
+them (`top_clock_3 <../runs/top_clock_3.rst>`_). Sign-off's modes keep the
+plain derates and budgets. The rows of the gaps,
 cut while the logic is placed, come back with taps before the tree, so that
 its buffers stand where they are placed.
 

@@ -129,6 +129,16 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   of the top,
                   fifth
                   attempt
+`signoff_2`_      global       +20.1            0             +10.0      0                 n/a    n/a
+                  route, top,
+                  sixth
+                  attempt
+`signoff_2`_      detailed     -28.1            -1,386.2      +1.9       0                 0      n/a
+                  route, top
+`signoff_2`_      sign-off     +9.5             0             +3.5       0                 0      3,578
+                  of the top
+                  (after the
+                  swap)
 `top_clock_1`_    global       +7.46            n/a           +5.23      0                 n/a    n/a
                   route, top,
                   gates split
@@ -194,6 +204,13 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   partition,
                   input hold
                   margin
+`idle_gates_8`_   final        +6.0             n/a           -2.6       0                 0      n/a
+                  stage,
+                  partition
+`idle_gates_8`_   sign-off     +10.6            n/a           +4.7       n/a               n/a    n/a
+                  slack of
+                  the
+                  partition
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst

@@ -5,8 +5,8 @@ The seventh trial (`idle_gates_7 <idle_gates_7.rst>`_) routed the gated
 partition with no marker and passed sign-off's clock checks, but its slack
 missed hold by 9.0 ps at FF on the pass path from ``pix_next[2]`` to
 ``fwd_next[2]``. This trial traces that path, measures the idle power that
-the gated partition gives, and builds the partition again from global route
-with hold margin on its inputs. It ran in the seventh trial's clone.
+the gated partition gives, and builds the partition again from its tree
+step with hold margin on its inputs. It ran in the seventh trial's clone.
 
 The pass path
 -------------
@@ -78,12 +78,30 @@ idle power falls from 3.10 to 1.82 mW while full load stays within 0.1%.
 The gated partition would therefore meet the 13% aimed for with about five
 points to spare, once it passes sign-off.
 
+Detailed route and sign-off timing
+----------------------------------
+
+The rebuilt partition then went through detailed route, the final stage and
+its views. The detailed route ended with no marker after six iterations
+(24,821, 4,939, 4,199, 201, 2, 0). The final stage swapped 47 cells to SLVT
+and read +6.0 ps of setup and -2.6 ps of hold in the flow's terms, which
+take the input budgets 20 ps earlier than sign-off. Sign-off ran ``slack``
+and ``clocks`` only (``signoff run signoff/mnd_ink.toml --only slack,clocks``):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 225 s
+    PASS  clocks       10 of 10 items passed, 429 s
+    figures: period_ns=1 setup_slack_ns=0.01056 hold_slack_ns=0.004654
+
+The gated partition therefore meets sign-off's timing and clock checks, with
++10.6 ps of setup at SS and +4.7 ps of hold at FF, against +11.5 and +4.4 ps
+for the current partition.
+
 Not run
 -------
 
-At this writing the rebuilt partition waits for its detailed route, which
-runs only when no other detailed route is running, since two need more
-memory than the machine has. Its sign-off, the top on its views and the
-benches were not run. The trial's RTL and scripts are those of d16c628 with
-the SDC change above, and the main line keeps the partition of
-``signoff_2``.
+The rest of the partition's sign-off (mutants, bench, DRC, LVS and the
+others), a top built on its views and a clean build were not run. The
+trial's RTL and scripts are those of d16c628 with the SDC change above, and
+the main line keeps the partition of ``signoff_2``.

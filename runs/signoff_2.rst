@@ -620,3 +620,140 @@ against the 13% aimed), the top's utilization (53.2%) and the locked cell
 counts. The release runs were not made on this build, so release 1.0 stays
 the last release. DRC covers part of the die's windows, LVS traces metal to
 pins and extracts no device, and the SRAMs have typical timing only.
+
+Sixth attempt, at bc7dcb4
+-------------------------
+
+This attempt takes the top's clock tree of `top_clock_2 <top_clock_2.rst>`_
+(trunk repeated every 40 um, delay chains measured once legal, the
+partition's mean register latency as target) and the flow's hold margins and
+repeated lane feeds of `top_clock_3 <top_clock_3.rst>`_. A fresh clone was
+taken at 0a12199 and ``make signoff SIGNOFF_ARGS=--record`` started there.
+While the partition built, the trials of ``top_clock_3`` changed two files
+that the top alone reads, ``constraints/mnd_top.sdc`` and
+``flow/mnd_top/clock_trunk.tcl``; the clone was brought to bc7dcb4 by a
+fast-forward pull before its top's first stage ran. No partition stage reads
+either file, so every stage of both levels ran on the files of bc7dcb4.
+
+The partition came out identical to the fifth attempt's, byte for byte
+(netlist, LEF and the three Liberty views), with the same route counts, and
+is SIGNOFF PASS with 28 checks, +11.5 ps of setup and +4.4 ps of hold. Its
+views step now also writes the mean register clock latency of each corner:
+370.1 ps at SS, 218.7 ps at FF and 274.1 ps at TT.
+
+The top's placement is the fifth attempt's, byte for byte, and its tree step
+and global route are those of the fourth trial of ``top_clock_3``, byte for
+byte. The detailed route ended with no marker after seven iterations
+(12,552, 2,272, 1,756, 85, 11, 11, 0), and the ECO stage swapped 535 cells:
+
+.. code-block:: text
+
+    eco routed: setup -28.1, tns -1386.2, hold 1.9, slew 0 pins
+    eco round 1, 534 swapped: setup 10.1, tns 0.0, hold -4.1, slew 0 pins
+    eco round 2, 0 swapped: setup 10.1, tns 0.0, hold -4.1, slew 0 pins
+    eco slew drivers, 0 swapped: setup 10.1, tns 0.0, hold -4.1, slew 0 pins
+    eco hold, 1 swapped to R: setup 10.1, tns 0.0, hold 1.9, slew 0 pins
+    eco: 535 cells swapped
+
+.. image:: signoff_2_6.png
+   :width: 480
+
+The top's sign-off passed every check within ``make signoff``:
+
+.. code-block:: text
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed (1.58% VDD, 1.03% VSS at full load, at most 2%)
+    PASS  mutants      2 of 2 items passed (26 of 30, 16 of 20 in control)
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    figures: ... setup_slack_ns=0.009542 hold_slack_ns=0.003471 ... power_mw=204.19 ...
+    SIGNOFF PASS mnd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  ======  ==============================================================
+check                  result  figures
+=====================  ======  ==============================================================
+scan shift, partition  pass    12 chains, the longest 565 flops
+scan shift, top        pass    through both levels, the longest chain 1,297 flops
+four-state             pass    no control output unknown after reset, 36 register transfers
+SLVT share             pass    ``mnd_ink`` 15.9%, ``mnd_top`` 10.6% (cap 25%)
+power figures          pass    full load 118.86 mW, idle 15.45 mW, black-only 31.84 mW;
+                               idle/full for standard cells 14.0% (12.74 of 91.03 mW, at
+                               most 15%), black-only/full 26.8% (at most 40%); scorer
+                               SRAMs clocked only in reset, sweep and band-closing lines
+IR maps                pass    at 1.25 times full load (232.56 mW): ``mnd_ink`` 0.279%
+                               (VDD) and 0.254% (VSS), ``mnd_top`` 0.871% and 0.409%,
+                               through both levels 1.150% and 0.663% against 3%
+flat timing            fail    every bank within 30 ps of the flat mean at both corners;
+                               setup met by 14.3 ps at SS; hold missed by 1.4 ps at FF on
+                               three scan inputs of ``u_merge``
+=====================  ======  ==============================================================
+
+.. code-block:: text
+
+      mode  corner  setup WNS          TNS   hold WNS          TNS  (ps)
+      func  slow         14.3          0.0        8.8          0.0
+      func  fast        181.2          0.0       -1.4         -2.1
+      shift slow         61.0          0.0        8.8          0.0
+      shift fast        395.5          0.0       -1.4         -2.1
+      model slow          4.3          0.0       14.8          0.0
+      model fast        198.5          0.0        3.5          0.0
+    bank, flat mean     SS               FF
+    ingress             -10.1 to +9.1    -2.8 to +14.0 ps
+    egress               -0.7 to +6.7   +16.5 to +20.8 ps
+
+The bank bound of the earlier attempts is met at both corners, and flat
+setup gains 1.7 ps. Flat hold misses at FF on three endpoints, all scan
+inputs of ``u_merge`` fed by ``u_ink3``'s ``scan_out``:
+
+.. code-block:: text
+
+    u_merge.sts_alarm[7]/SI     -1.45   from u_ink3 fwd_pos[35] through scan_out_buffer_6
+    u_merge.sts_nozzle[5]/SI    -0.62
+    u_merge.sts_valid/SI        -0.08
+
+The first path is the partition's last chain register, its ``scan_out``
+buffer and the top's wire to the ``u_merge`` register. The top has no cell
+on it, so the ECO stage's swaps cannot slow it, and the flow's repair reads it
+through the partition's view, whose clock-to-``scan_out`` arc the flow now
+takes 10% off for hold. At FF the egress registers take the clock 16.5 to
+20.8 ps after the flat mean, and the flat run's clock reconvergence credit on
+this path is 30.9 ps. The session that times the same top against the
+partition's views (``model``) reads +3.5 ps of hold at worst, and sign-off's
+own timing of the top +3.5 ps. The 5% taken off the views in the flow was
+thus a few ps short for these three paths; a larger flow derate or a hold
+buffer on the top's side of each partition's ``scan_out`` was not tried.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+============================  ==========================  ==========================
+figure                        fifth attempt               sixth attempt
+============================  ==========================  ==========================
+``mnd_ink`` verdict           SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks
+``mnd_top`` verdict           SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+top setup, sign-off (SS)      +13.0 ps                    +9.5 ps
+top hold, sign-off (FF)       +2.8 ps                     +3.5 ps
+cells swapped on the route    33 to SL, 12 to R           534 to SL, 1 to R
+top SLVT share                8.6%                        10.6%
+flat ingress bank, SS         -30.7 to +25.0 ps           -10.1 to +9.1 ps
+flat setup (SS), hold (FF)    +12.6 ps, +0.1 ps           +14.3 ps, -1.4 ps
+idle / full load              13.9%                       14.0%
+IR maps, VDD and VSS          1.150%, 0.663%              1.150%, 0.663%
+top power, sign-off           204.08 mW                   204.19 mW
+============================  ==========================  ==========================
+
+Not passing
+~~~~~~~~~~~
+
+Flat timing misses hold by 1.4 ps at FF on three scan paths from a
+partition's ``scan_out``, so the design is not signed off. That miss, the
+idle margin (14.0% against the 13% aimed), the top's utilization (53.2%) and
+the locked cell counts are in ``signoff/pending``. The release runs were not
+made on this build, so release 1.0 stays the last release. DRC covers part of
+the die's windows, LVS traces metal to pins and extracts no device, and the
+SRAMs have typical timing only.
