@@ -98,6 +98,23 @@ The gated partition therefore meets sign-off's timing and clock checks, with
 +10.6 ps of setup at SS and +4.7 ps of hold at FF, against +11.5 and +4.4 ps
 for the current partition.
 
+The power figures were run again on this rebuilt partition with the top of
+the sixth attempt of `signoff_2 <signoff_2.rst>`_, again a top not built on
+its views and so without a verdict:
+
+.. code-block:: text
+
+    figure    total*     cells     SRAM*  u_ink0*  u_ink1*  u_ink2*  u_ink3*     top*  (mW)
+    full      119.50     91.67     27.83    26.46    26.56    24.87    26.08    15.54
+    idle       10.31      7.60      2.71     1.82     1.82     1.82     1.82     3.03
+    black      28.79     23.99      4.80     4.43     4.48     3.70     9.31     6.86
+    idle / full, standard cells: 8.3% (at most 15%)
+    black-only / full*: 24.1% (at most 40%)
+    scorer-srams: PASS
+
+The sixth attempt's own build reads 14.0% with the current partition, so
+the gated partition takes about 5.7 points off idle.
+
 Not run
 -------
 
