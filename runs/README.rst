@@ -199,6 +199,10 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 `top_clock_3`_    global       +5.3 (flat)      0             +1.7       n/a               n/a    n/a
                   route, flat
                   estimate
+`top_clock_3`_    final        +17.7 (flat)     0             -6.3       0                 0      n/a
+                  stage,
+                  flat, views
+                  derate 0.85
 `idle_gates_8`_   global       -0.9             n/a           +15.0      0                 n/a    n/a
                   route,
                   partition,

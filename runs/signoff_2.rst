@@ -725,8 +725,10 @@ takes 10% off for hold. At FF the egress registers take the clock 16.5 to
 this path is 30.9 ps. The session that times the same top against the
 partition's views (``model``) reads +3.5 ps of hold at worst, and sign-off's
 own timing of the top +3.5 ps. The 5% taken off the views in the flow was
-thus a few ps short for these three paths; a larger flow derate or a hold
-buffer on the top's side of each partition's ``scan_out`` was not tried.
+thus a few ps short for these three paths. A routed trial with 15% taken
+off the views mended them, but missed on input paths instead
+(`top_clock_3`_, last section); a hold buffer on the top's side of each
+partition's ``scan_out`` was not tried.
 
 Before and after
 ~~~~~~~~~~~~~~~~

@@ -133,3 +133,40 @@ The fourth trial's scripts and SDC went into the main line (bc7dcb4) before
 the sixth attempt of `signoff_2`_ built the top. Detailed routing, ECO,
 sign-off and the power figures were not run on these trials; the routed
 result is that attempt's.
+
+Routed trial: a larger derate on the views
+------------------------------------------
+
+The sixth attempt built the fourth trial's tree and SDC clean and routed it.
+Flat timing then met every bank and setup, but missed hold at FF by 1.4 ps on
+three scan inputs of ``u_merge`` fed by ``u_ink3``'s ``scan_out``, a path
+with no top cell on it. A fifth trial took the views' early cell derate in
+the flow from 0.90 to 0.85 and ran the top again from its tree step to the
+final stage, on the same placement and views, and flat timing on its routed
+netlist and SPEF:
+
+.. code-block:: text
+
+      mode  corner  setup WNS          TNS   hold WNS          TNS  (ps)
+      func  slow         17.7          0.0        8.8          0.0
+      func  fast        190.9          0.0       -6.3        -17.2
+      shift slow         90.8          0.0        8.8          0.0
+      shift fast        388.2          0.0        3.0          0.0
+    bank, flat mean     SS               FF
+    ingress             -3.7 to +23.6    +4.3 to +21.0 ps
+    egress              -1.5 to +6.3    +16.2 to +20.6 ps
+
+    u_ingress.in_line_start/D          -6.31   from pix_line_start
+    u_table.ctrl_addr_q[0]/D           -3.74
+    u_table.g_slot[1].word_q[52]/SI    -3.66   from scan_in
+    u_broadcast_a.pix_rgb[6]/SI        -1.20
+    u_ingress.band_q/D                 -1.14
+
+The ``u_merge`` scan inputs now pass. The detailed route ended after eight
+iterations (11,824 to 0) and the ECO stage swapped 240 cells to SL and 5 to
+R. The tree step was the same as in the sixth attempt, but after routing the
+ingress registers took the clock about 7 ps later at FF than in that
+attempt (+4.3 to +21.0 ps of the flat mean, against -2.8 to +14.0), and the
+input paths into them lost that much hold. The pixel controls keep only
+8 ps of flow margin, so the route-to-route spread of the lane's tree is
+enough to undo them. This trial is not in the main line; the SDC keeps 0.90.
