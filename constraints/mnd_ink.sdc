@@ -42,6 +42,13 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The flow's hold repair works on global route estimates, which read the
+# wires of the input paths up to 28 ps slower than the routed parasitics, and
+# from a reference register that came 12 ps earlier at FF once routed. The
+# flow therefore takes the input budgets 20 ps earlier for hold than sign-off
+# does.
+set hold_in [expr {$mode eq "flow" ? -20 : 0}]
+
 set stream_in [get_ports {pix_* nbr_alarm* scan_in*}]
 set control_in [get_ports {cfg_* rst_n fwd_en}]
 set test_in [get_ports scan_en]
@@ -56,7 +63,7 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 620 [all_outputs]
 }
 set_input_delay {*}$outside -max 6000 $test_in
-set_input_delay {*}$outside -min 0 $all_in
+set_input_delay {*}$outside -min $hold_in $all_in
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan_en changes only between shift and capture, under the tester's 10 ns

@@ -10,6 +10,7 @@ module mnd_band (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
+  input  logic          in_valid_next,
   input  logic          in_valid,
   input  logic          in_line_start,
   input  logic          in_line_end,
@@ -58,6 +59,12 @@ module mnd_band (
           statistic_forward[5*s+t] = 1'b1;
     end
   endfunction
+
+  // control gates
+  logic         control_next;
+  logic         control_enable;
+  logic         control_clk;
+  logic [1:0]   bank_busy;
 
   // stage 3 decode
   logic [10:0]  nozzle [4];
@@ -167,7 +174,7 @@ module mnd_band (
   // line parity tells an entry's current owner from the line before
   assign line = in_line_start ? ~line_q : line_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n)
       line_q <= 1'b0;
     else if (in_valid)
@@ -195,15 +202,36 @@ module mnd_band (
     beat_3.clear = clear;
   end
 
-  // stage registers
+  // The window control, the valid pipeline, the status register and the sweep
+  // only change while a beat is in flight, a write-back or statistic load is
+  // pending, or the sweep runs. Their gates open a cycle ahead of a beat at
+  // stage 3 from the stage 2 valid. A reset that starts while they are shut
+  // reaches their registers one cycle late.
+  assign control_next = in_valid_next | in_valid | (|valid) | sweep | (|bank_busy);
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      control_enable <= 1'b1;
+    else
+      control_enable <= control_next;
+  end
+
+  mnd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // stage registers
+  always_ff @(posedge control_clk) begin
     if (!rst_n)
       valid <= '0;
     else
       valid <= {valid[11:4], in_valid};
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge control_clk)
     beat_4 <= beat_3;
 
   always_ff @(posedge clk) begin
@@ -286,6 +314,8 @@ module mnd_band (
       .clk                         (clk),
       .rst_n                       (rst_n),
       .scan_en                     (scan_en),
+      .control_next                (control_next),
+      .busy                        (bank_busy[b]),
       .sweep                       (sweep),
       .sweep_address               (sweep_count[7:0]),
       .look_valid                  (look_valid[b]),
@@ -361,7 +391,7 @@ module mnd_band (
   // status
   assign status = valid[10] & beat_10.closing & (beat_10.count != 3'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_nozzle <= '0;
@@ -379,7 +409,7 @@ module mnd_band (
   // clearing sweep after reset
   assign sweep = ~sweep_count[8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n)
       sweep_count <= '0;
     else if (sweep)

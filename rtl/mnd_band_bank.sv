@@ -13,6 +13,11 @@ module mnd_band_bank #(
   input  logic           clk,
   input  logic           rst_n,
   input  logic           scan_en,
+
+  // control gate: a beat, write-back or statistic load in flight next cycle
+  input  logic           control_next,
+  output logic           busy,
+
   input  logic           sweep,
   input  logic [7:0]     sweep_address,
 
@@ -86,6 +91,8 @@ module mnd_band_bank #(
   logic                   allocate;
   logic                   statistic_fetch;
 
+  logic                   control_enable;
+  logic                   control_clk;
   logic                   sum_read;
   logic                   statistic_read;
   logic [7:0]             read_address;
@@ -95,6 +102,23 @@ module mnd_band_bank #(
   logic [ENTRIES-1:0]     statistic_loading;
   logic [127:0]           sum_read_data;
   logic [127:0]           statistic_read_data;
+
+  // control gate
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      control_enable <= 1'b1;
+    else
+      control_enable <= control_next;
+  end
+
+  mnd_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  assign busy = |sum_dirty | |statistic_dirty | |statistic_loading;
 
   // lookup
   assign in_use = active | sum_dirty | statistic_dirty;
@@ -130,7 +154,7 @@ module mnd_band_bank #(
     assign statistic_marked[e] = statistic_loading[e] & (|statistic_update_mask);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       active <= '0;
       sum_dirty <= '0;
@@ -142,7 +166,7 @@ module mnd_band_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (claimed[e])
         owner[e] <= look_line;
@@ -156,7 +180,7 @@ module mnd_band_bank #(
   end
 
   // reads for stage 3, issued in the next cycle and captured in the one after
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       sum_read <= 1'b0;
       statistic_read <= 1'b0;
@@ -173,7 +197,7 @@ module mnd_band_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     read_address <= look_tag;
     read_slot <= chosen;
   end
@@ -188,7 +212,7 @@ module mnd_band_bank #(
     logic [99:0]  statistic;
     logic [3:0]   statistic_load;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (!rst_n) begin
         sum_enable <= 1'b1;
         statistic_enable <= 1'b1;

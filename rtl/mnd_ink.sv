@@ -324,6 +324,7 @@ module mnd_ink #(
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
+    .in_valid_next(pix_valid),
     .in_valid     (in_valid),
     .in_line_start(in_line_start),
     .in_line_end  (in_line_end),
