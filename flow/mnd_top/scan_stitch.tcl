@@ -171,6 +171,10 @@ foreach {side flops key} [list west $west 3 east $east 4] {
   }
 }
 
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+if {$delay_master eq "NULL"} {
+  error "no BUFx2_ASAP7_75t_R for the scan exit delay"
+}
 set longest 0
 foreach chain $through {
   lassign $chain index entry exit
@@ -210,7 +214,21 @@ foreach chain $through {
     set exit_net [odb::dbNet_create $block "scan_exit_$index"]
     $exit disconnect
     $exit connect $exit_net
-    set last_net [stitch $exit_net $order]
+
+    # The partition's last scan flop is clocked about 70 ps ahead of the
+    # top's flops at FF, and its path to the first top flop is a short wire,
+    # so two delay buffers beside the partition pin hold that hop.
+    lassign [pin_location $exit] dx dy
+    set delay_net $exit_net
+    foreach stage {0 1} {
+      set buffer [odb::dbInst_create $block $delay_master "scan_exit_delay_${index}_$stage"]
+      $buffer setLocation $dx $dy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $delay_net
+      set delay_net [odb::dbNet_create $block "scan_exit_${index}_$stage"]
+      [$buffer findITerm Y] connect $delay_net
+    }
+    set last_net [stitch $delay_net $order]
     foreach iterm [$out_net getITerms] {
       $iterm disconnect
       $iterm connect $last_net
