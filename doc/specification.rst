@@ -506,6 +506,19 @@ signals are never gated by coverage, so the four inks stay in step. The pass
 registers of the east partitions are never clocked, because ``fwd_en`` is tied
 low there.
 
+The band unit's control registers have gates of their own: the window
+control, the valid pipeline, the status register and the sweep counter in
+``mnd_band``, and the entry state, read requests and lookup registers of each
+bank in ``mnd_band_bank``. These registers change only while a beat is in
+flight, a write-back or statistic load is pending, or the clearing sweep runs.
+Their enable flop takes the OR of those conditions and of the arriving
+``pix_valid``, so the gates open one cycle before a beat reaches stage 3.
+Without these gates the partition's idle power stayed at 14.0% of full load in
+`signoff_2 <../runs/signoff_2.rst>`_ (sixth attempt), against the 13% that we
+aim at for margin. A reset that starts while the gates are shut reaches their
+registers one cycle late, since the enable flop must first be reset to 1,
+which the 16-cycle minimum of ``rst_n`` covers.
+
 Floorplan
 ---------
 
