@@ -86,10 +86,12 @@ set port [at_mean_arrival reg_clk]
 # timing met them (runs/top_clock_2.rst), so the flow's hold repair takes
 # their budgets 15 ps earlier than sign-off does. The pixel controls feed the
 # line and reset logic of the ingress and the table, whose hold repair
-# stopped 43.8 ps short with budgets 20 ps earlier, so they are taken 8 ps
-# earlier (runs/top_clock_3.rst).
+# stopped 43.8 ps short with budgets 20 ps earlier (runs/top_clock_3.rst).
+# They are taken 12 ps earlier, which the tree step's repair still meets
+# (runs/signoff_2.rst, seventh attempt), because one route to the next moves
+# the lane's registers by about 7 ps.
 set hold_in [expr {$mode eq "flow" ? -15 : 0}]
-set hold_control [expr {$mode eq "flow" ? -8 : 0}]
+set hold_control [expr {$mode eq "flow" ? -12 : 0}]
 set pixel_data [get_ports {pix_rgb* pix_ref* pix_cov*}]
 set pixel_control [get_ports {pix_valid pix_line_* pix_band_close}]
 set scan_data {}

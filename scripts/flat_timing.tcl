@@ -66,6 +66,17 @@ proc ::ord::get_db {} {
 proc ::flat_blocks::database {method} {
   return ::flat_blocks::library
 }
+# parasitics
+# Read before the SDC, whose port budgets count from the register nearest the
+# mean clock arrival. Without the wires that register was chosen on arrivals
+# that the parasitics then moved by up to 29 ps against the mean.
+read_spef $::env(FLAT_TOP_SPEF)
+if {$view eq ""} {
+  foreach instance $partitions {
+    read_spef -path $instance $::env(FLAT_INK_SPEF)
+  }
+}
+
 read_sdc $::env(FLAT_SDC)
 puts "FLAT reference [join [lsort [array names ::clock_arrival::chosen]] { }]"
 set_propagated_clock [all_clocks]
@@ -85,8 +96,7 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# parasitics
-# Read after the SDC, so that its loads are timed with the wires.
+# The SDC's port loads are timed only once the parasitics are read again.
 read_spef $::env(FLAT_TOP_SPEF)
 if {$view eq ""} {
   foreach instance $partitions {
