@@ -215,6 +215,7 @@ module mnd_ink_tb;
   int reset_left = 0;
   int reset_delay = 0;
   bit reset_requested = 1'b0;
+  bit reset_stream_low = 1'b0;
 
   int line_queue[$];
   bit line_finished [LINE_DEPTH];
@@ -229,6 +230,7 @@ module mnd_ink_tb;
   int nbr_checked = 0;
   int fwd_checked = 0;
   int resets_applied = 0;
+  int resets_stream_low = 0;
   int beats_at_release = 0;
 
   // inputs of the last two cycles
@@ -350,7 +352,8 @@ module mnd_ink_tb;
   endtask
 
   // Idle cycle: markers low, data random unless the run keeps them still.
-  // In reset, from its second cycle on, pix_valid and the markers are random too.
+  // In reset, from its second cycle on, pix_valid and the markers are random
+  // too, unless the program holds them low for that reset.
   task automatic drive_idle(bit any_valid);
     logic [31:0] value;
     value = stream_next();
@@ -414,6 +417,8 @@ module mnd_ink_tb;
       reset_requested = 1'b0;
       next_rst_n = 1'b0;
       resets_applied++;
+      if (reset_stream_low)
+        resets_stream_low++;
       // Statuses already in the output stages leave before the reset reaches them.
       while (expected_queue.size() > 0 && expected_queue[$].due >= next_cycle + 2)
         void'(expected_queue.pop_back());
@@ -428,7 +433,7 @@ module mnd_ink_tb;
     // stream
     if (!next_rst_n) begin
       abort_lines();
-      drive_idle(!rst_n);
+      drive_idle(!rst_n && !reset_stream_low);
     end else if (next_cycle < release_cycle + SWEEP_CYCLES) begin
       drive_idle(1'b0);
     end else begin
@@ -500,10 +505,11 @@ module mnd_ink_tb;
     repeat (DRAIN_CYCLES) @(posedge clk);
   endtask
 
-  task automatic reset(int cycles, int delay);
+  task automatic reset(int cycles, int delay, bit stream_low);
     int waited = 0;
     reset_left = cycles;
     reset_delay = delay;
+    reset_stream_low = stream_low;
     reset_requested = 1'b1;
     @(posedge clk);
     while (reset_requested || reset_left > 0) begin
@@ -568,7 +574,7 @@ module mnd_ink_tb;
         OP_DRAIN:
           drain();
         OP_RESET:
-          reset(int'(a), int'(b));
+          reset(int'(a), int'(b), op[32]);
         OP_CONFIG:
           configure(int'(a), b);
         OP_FIGURE:
@@ -595,8 +601,8 @@ module mnd_ink_tb;
     drain();
     $display("%s: %0d beats offered, %0d status cycles, %0d passed beats and %0d neighbour alarms checked",
              test_name, beats_offered, statuses_checked, fwd_checked, nbr_checked);
-    $display("%s: %0d resets, %0d of them followed by a beat in the first cycle allowed", test_name, resets_applied,
-             beats_at_release);
+    $display("%s: %0d resets, %0d followed by a beat in the first cycle allowed, %0d with the stream held low",
+             test_name, resets_applied, beats_at_release, resets_stream_low);
     $display("BENCH PASS");
     $finish;
   end

@@ -122,6 +122,7 @@ class PartitionCase:
         self.partition = InkPartition()
         self.previous = None
         self.full_line_pause = full_line_pause
+        self.parameters = None
         self.op(OP_CONFIG, CONFIG_SEED, self.rng.getrandbits(32))
         self.op(OP_CONFIG, CONFIG_FWD_EN, int(fwd_en))
         self.op(OP_CONFIG, CONFIG_NBR, int(nbr))
@@ -178,10 +179,30 @@ class PartitionCase:
         self.op(OP_LINE, line_number)
         return statuses
 
-    def reset(self, cycles=top.CORE_RESET_CYCLES, delay=0):
-        self.op(OP_RESET, cycles, delay)
+    def reset(self, cycles=top.CORE_RESET_CYCLES, delay=0, stream_low=False):
+        self.op(OP_RESET, cycles, delay, int(stream_low))
         self.partition.reset()
         self.previous = None
+
+    def column_values(self, offset):
+        """Camera values and a reference that differ by exactly offset density units."""
+        while True:
+            rgb = tuple(self.rng.randint(0, 1023) for _ in range(3))
+            density = model.ink_density(self.parameters, rgb)
+            if density + offset <= 255:
+                return rgb, density + offset
+
+    def shaped_beats(self, positions, coverage, offset=lambda column: 5):
+        beats = []
+        for index in range(len(positions) // BEAT_COLUMNS):
+            columns = range(BEAT_COLUMNS * index, BEAT_COLUMNS * index + BEAT_COLUMNS)
+            values = [self.column_values(offset(column)) for column in columns]
+            beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values],
+                                       [coverage(column) for column in columns],
+                                       [positions[column] for column in columns], [True] * BEAT_COLUMNS))
+        for index in range(len(beats) - 1):
+            beats[index].next_position = beats[index + 1].positions[0]
+        return beats
 
     def write_files(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
@@ -336,26 +357,6 @@ class WindowRun(TopReplay):
             self.shaped_line([held + NOZZLE * max(column - BEAT_COLUMNS * flat, 0) for column in range(32)], close)
             self.op(OP_DRAIN)
 
-    def column_values(self, offset):
-        """Camera values and a reference that differ by exactly offset density units."""
-        while True:
-            rgb = tuple(self.rng.randint(0, 1023) for _ in range(3))
-            density = model.ink_density(self.parameters, rgb)
-            if density + offset <= 255:
-                return rgb, density + offset
-
-    def shaped_beats(self, positions, coverage, offset=5):
-        beats = []
-        for index in range(len(positions) // BEAT_COLUMNS):
-            columns = range(BEAT_COLUMNS * index, BEAT_COLUMNS * index + BEAT_COLUMNS)
-            values = [self.column_values(offset) for _ in columns]
-            beats.append(PartitionBeat([rgb for rgb, _ in values], [ref for _, ref in values],
-                                       [coverage(column) for column in columns],
-                                       [positions[column] for column in columns], [True] * BEAT_COLUMNS))
-        for index in range(len(beats) - 1):
-            beats[index].next_position = beats[index + 1].positions[0]
-        return beats
-
     def shaped_line(self, positions, close, coverage=lambda column: 15):
         beats = self.shaped_beats(positions, coverage)
         parameters = copy.deepcopy(self.parameters)
@@ -397,6 +398,60 @@ class WindowRun(TopReplay):
             return 0
         statistic = max(counts, key=lambda value: (counts[value], -value))
         return statistic - self.side
+
+
+# With k at 16 each unit of weight takes four density units off the drift, so
+# a reference four units above the density scores nothing and one 100 units
+# above scores about 1,440 a nozzle a line.
+LEVEL_OFFSET = 4
+DEAD_OFFSET = 100
+IDLE_RESET_H = 1000
+GATE_SETTLE_CYCLES = 32
+
+
+class IdleResetRun(TopReplay):
+    """A top run, then a reset of the least length that finds the partition idle.
+
+    With every gate shut and pix_valid and the markers held low, only the
+    reset can open the gates and start the clearing sweep. The closing line
+    after it scores nozzles that the lines before it left with statistics,
+    alarms and band sums, so anything that the sweep missed changes alarms.
+    """
+
+    def __init__(self, name, segments, fwd_en, nbr, ink):
+        super().__init__(name, segments, fwd_en, nbr)
+        self.reset()
+        self.ink = ink
+        self.parameters = copy.deepcopy(model.reset_parameters(ink))
+        self.parameters.h = IDLE_RESET_H
+
+        # statistics and alarms, then band sums over part of them
+        self.stretch_line(64, 128, True, lambda column: DEAD_OFFSET)
+        self.stretch_line(160, 128, False, lambda column: DEAD_OFFSET)
+        self.op(OP_DRAIN)
+        self.op(OP_IDLE, GATE_SETTLE_CYCLES)
+
+        before = copy.deepcopy(self.partition)
+        self.reset(stream_low=True)
+        beats = self.shaped_beats(self.stretch(32, 288), lambda column: 15, self.after_offset)
+        statuses = self.line(beats, copy.deepcopy(self.parameters), True)
+        left_over = before.run_line(copy.deepcopy(self.parameters), beats, True)
+        assert any(status.alarms for status in statuses), f"{name}: no alarm after the idle reset"
+        assert statuses != left_over, f"{name}: the line after the idle reset ignores the state before it"
+        self.op(OP_DRAIN)
+
+    @staticmethod
+    def stretch(first, nozzles):
+        return [NOZZLE * (first + column) + NOZZLE // 2 for column in range(nozzles)]
+
+    def stretch_line(self, first, nozzles, close, offset):
+        beats = self.shaped_beats(self.stretch(first, nozzles), lambda column: 15, offset)
+        self.line(beats, copy.deepcopy(self.parameters), close)
+
+    @staticmethod
+    def after_offset(column):
+        """Level with the drift, except pairs of columns dark enough to alarm from zero."""
+        return DEAD_OFFSET if column % 24 in (11, 12) else LEVEL_OFFSET
 
 
 # run: segments of (top run, ink), fwd_en, random nbr_alarm. The full-load run
@@ -454,6 +509,8 @@ def build(name):
     if name == "window":
         return WindowRun("ink_window", 1, True, True, WINDOW_PATTERNS, HELD_PATTERNS)
     segments, fwd_en, nbr = RUNS[name]
+    if name == "reset_core":
+        return IdleResetRun(f"ink_{name}", segments, fwd_en, nbr, 0)
     return TopReplay(f"ink_{name}", segments, fwd_en, nbr)
 
 
