@@ -776,6 +776,10 @@ top's own placed cells (3,209 um2) and SRAMs (3,160 um2) at 54% add
 11,794 um2. With 1% for rounding that is 116,986 um2, against a goal of
 117,150 um2. The die as built is 419.5 x 277.6 um (116,444 um2). All figures
 are from the placed databases of `signoff_1 <../runs/signoff_1.rst>`_.
+The band unit's control gates, added after the freeze for idle power, make the
+partition's die 187.0 x 132.8 um (24,841 um2) and the top's 419.2 x 278.6 um
+(116,806 um2), both within their goals (`signoff_2 <../runs/signoff_2.rst>`_,
+seventh attempt).
 
 Timing budgets
 --------------
@@ -908,7 +912,8 @@ gap between lines                      4 idle cycles, none after a 1,024-beat li
 first beat after a reset               260 cycles after ``rst_n`` rises, the top's clearing sweep
 ``rst_n``                              low for 16 cycles unless a run asks for more, changed after a
                                        ``clk`` edge; from its second low cycle on, ``pix_valid`` and the
-                                       markers are random
+                                       markers are random, except in the idle reset of ``reset_core``,
+                                       which holds them low as the top's broadcast register does
 ``nbr_alarm``                          random in every cycle (0 in ``full_load``)
 ``fwd_en``                             fixed for a run, set before the power-up reset
 ``scan_en``, ``scan_in``               low, random
@@ -955,7 +960,9 @@ run                inks replayed           ``fwd_en``   purpose
 ``regs``           2, 0                    low          parameters and column range changed between lines
 ``black_only``     0, 3                    high         lines without coverage, then closing lines
 ``reset_core``     3, 1                    low          resets in mid-line, in the sweep, and a beat in the
-                                                        first cycle allowed after each
+                                                        first cycle allowed after each; then a reset of
+                                                        the least length once every gate has shut, with
+                                                        alarms and sums left from before it
 ``reset_both``     1, 2                    high         resets at the least length from points in closing
                                                         lines
 =================  ======================  ===========  ================================================
