@@ -1,18 +1,18 @@
 name,figure,value
 mnd_ink,bench_power_from_ns,3353
 mnd_ink,bench_power_to_ns,4376
-mnd_ink,cell_area_um2,8595
-mnd_ink,core_area_um2,24410.9
-mnd_ink,die_area_um2,24754.7
+mnd_ink,cell_area_um2,8613.78
+mnd_ink,core_area_um2,24497.1
+mnd_ink,die_area_um2,24841.3
 mnd_ink,excepted_endpoints,0
 mnd_ink,exceptions,2
-mnd_ink,hold_slack_ns,0.004437
+mnd_ink,hold_slack_ns,0.004654
 mnd_ink,period_ns,1
-mnd_ink,power_mw,46.4547
-mnd_ink,setup_slack_ns,0.011466
-mnd_ink,synth_cells,57926
-mnd_ink,timed_endpoints,28784
-mnd_ink,wire_length_um,430829
+mnd_ink,power_mw,46.5401
+mnd_ink,setup_slack_ns,0.01056
+mnd_ink,synth_cells,58237
+mnd_ink,timed_endpoints,28802
+mnd_ink,wire_length_um,434190
 mnd_top,bench_black_from_ns,232377
 mnd_top,bench_black_to_ns,237677
 mnd_top,bench_idle_from_ns,670
@@ -21,16 +21,16 @@ mnd_top,bench_line_cycles,1024
 mnd_top,bench_power_from_ns,229162
 mnd_top,bench_power_to_ns,230185
 mnd_top,bench_status_latency,14
-mnd_top,cell_area_um2,3578.15
-mnd_top,core_area_um2,116005
-mnd_top,die_area_um2,116459
+mnd_top,cell_area_um2,3571.33
+mnd_top,core_area_um2,116354
+mnd_top,die_area_um2,116806
 mnd_top,excepted_endpoints,1724
 mnd_top,exceptions,10
-mnd_top,hold_slack_ns,0.003471
+mnd_top,hold_slack_ns,0.00699
 mnd_top,max_delays_ns,1
 mnd_top,period_ns,1
-mnd_top,power_mw,204.188
-mnd_top,setup_slack_ns,0.009542
+mnd_top,power_mw,204.519
+mnd_top,setup_slack_ns,0.010548
 mnd_top,synth_cells,21314
 mnd_top,timed_endpoints,20174
-mnd_top,wire_length_um,313361
+mnd_top,wire_length_um,312722
