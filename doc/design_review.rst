@@ -204,27 +204,17 @@ flow run.
        status register, sweep counter) stood on the ungated tree and were
        clocked every idle cycle.
      - serious
-     - None in this release. Three control gates in the band unit, enabled
-       a cycle ahead from the stage 2 valid, the valid pipeline, pending
-       write-backs and the sweep, passed every testbench run and kept the
-       gates shut through the idle run, and brought idle to 9.1% of full
-       load, but the partition built with them
-       missed sign-off on its pass registers (port skew 55 ps against 50,
-       hold -13.6 ps at FF, clock slew 98 ps at TT), so they were taken out
-       again. Three trials to global route then mended the pass registers'
-       tree, split the clock leaves that the gates left spread over the
-       partition and shortened long branch nets, two more mended the
-       band gates' first level, so that every pin of the gated tree meets
-       the clock slew limit at TT at global route, and a sixth buffered the
-       SRAM gates and the clk port. That partition was routed, and its
-       clocks passed sign-off, but it missed hold by 9.0 ps at FF on one pass
-       path. Rebuilt with the flow's input budgets 20 ps earlier for hold,
-       it passes sign-off's slack and clock checks, and its earlier routed
-       database with the fifth attempt's top gives idle at an estimated
-       8.2% of full load; it has not been built into the top or the main
-       line. At the top the ingress data gates now open only on an accepted
-       beat, which took idle from 14.9% to 13.9% of full load; the top's
-       trunk repeaters of the sixth attempt put it at 14.0%.
-     - ``signoff_2`` (the first attempt with the gates, and the fourth to
-       sixth attempts), ``idle_gates_2`` to ``idle_gates_8`` and the power
-       figures of each clean build.
+     - Three control gates in the band unit, enabled a cycle ahead from the
+       arriving ``pix_valid``, the stage 2 valid, the valid pipeline,
+       pending write-backs and the sweep. The first partition built with
+       them missed sign-off on its pass registers (port skew 55 ps against
+       50, hold -13.6 ps at FF, clock slew 98 ps at TT). Six trials to global
+       route mended the pass registers' tree, the gates' first levels, the
+       SRAM gates and the clk port, and the flow's input budgets were taken
+       20 ps earlier for hold. In the seventh clean build both levels pass
+       sign-off with the gates, and idle is 8.3% of full load (14.0%
+       without them). At the top the ingress data gates open only on an
+       accepted beat.
+     - ``signoff_2`` (the first and the seventh attempts), ``idle_gates_2``
+       to ``idle_gates_8``, the power figures of each clean build, and
+       ``reset_core``'s reset after the gates have shut.

@@ -1,7 +1,7 @@
 Palisade-MND integration notes
 ==============================
 
-``mnd_top`` is a hard block of 419.526 by 277.56 um in ASAP7 that takes one
+``mnd_top`` is a hard block of 419.202 by 278.64 um in ASAP7 that takes one
 camera's pixel stream on its west edge, sends nozzle status out of its east
 edge and is configured through a 100 MHz register port on its south edge. It
 contains four placements of the ink partition ``mnd_ink``, 21 SRAM macros and
@@ -10,13 +10,13 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is not signed off. In run ``signoff_2`` (sixth attempt), rebuilt
+The block is signed off. In run ``signoff_2`` (seventh attempt), rebuilt
 from a clean checkout at both levels, both the partition and the top are
-signed off. Flat timing holds every port bank within its own 30 ps bound at
-both corners and meets setup, but misses hold at FF by 1.4 ps on three scan
-paths from a partition's ``scan_out`` into the top. The hand-off views of release 1.0
-come from the third attempt. These and the other open items are listed under `What
-was not checked`_. Every figure below names the run it comes from.
+SIGNOFF PASS, and flat timing across both levels, power, IR, scan and the
+four-state run pass. The hand-off views of release 1.0 come from the third
+attempt, and this build's views from its own ``make handoff``. The open items
+are listed under `What was not checked`_. Every figure below names the run it
+comes from.
 
 Views
 -----
@@ -53,27 +53,27 @@ files drop.
 Outline and pins
 ----------------
 
-The block is a rectangle of 419.526 by 277.56 um (1.51 : 1), from the final
-database of ``signoff_1``. The four partitions sit in two rows with the SRAM
+The block is a rectangle of 419.202 by 278.64 um (1.50 : 1), from the final
+database of ``signoff_2`` (seventh attempt). The four partitions sit in two rows with the SRAM
 column and the ingress lane on the west side, the register block at the south
 end of that lane and the merge in a 5 um lane on the east side. The picture in
 the README shows the routed block.
 
 Signal pins sit on the edge that faces their neighbour. The positions are
-those of the abstract LEF of ``signoff_1`` (y from the south edge, x from the
-west edge).
+those of the abstract LEF of ``signoff_2``, seventh attempt (y from the south
+edge, x from the west edge).
 
 ============================  =====  =====  ================  ===========  ==========================
 pins                          edge   layer  span (um)         least pitch  neighbour
 ============================  =====  =====  ================  ===========  ==========================
-``pix_*`` (317 pins)          west   M6     y 79.1 to 191.4   0.256 um     camera interface, abutting
-``clk``, ``rst_n``            west   M6     y 225.2, 75.5                  clock and reset source
-``scan_en``, ``scan_mode``    west   M6     y 121.6, 76.5                  test controller
-``scan_in[24:0]``             west   M6     y 43.0 to 276.4   0.256 um     test controller
-``sts_*`` (35 pins)           east   M6     y 132.8 to 143.8  0.256 um     print-head compensation,
+``pix_*`` (317 pins)          west   M6     y 81.4 to 193.5   0.256 um     camera interface, abutting
+``clk``, ``rst_n``            west   M6     y 226.3, 90.3                  clock and reset source
+``scan_en``, ``scan_mode``    west   M6     y 115.9, 91.1                  test controller
+``scan_in[24:0]``             west   M6     y 42.7 to 277.5   0.256 um     test controller
+``sts_*`` (35 pins)           east   M6     y 133.1 to 144.3  0.256 um     print-head compensation,
                                                                            across a channel
-``scan_out[24:0]``            east   M6     y 9.9 to 268.5    5.376 um     test controller
-``reg_*`` (85 pins)           south  M5     x 22.0 to 38.2    0.192 um     register host
+``scan_out[24:0]``            east   M6     y 10.4 to 268.8   6.4 um       test controller
+``reg_*`` (85 pins)           south  M5     x 21.9 to 38.0    0.192 um     register host
 ============================  =====  =====  ================  ===========  ==========================
 
 Pin shapes are 0.069 by 0.032 um on M6 and 0.024 by 0.084 um on M5. No pin
@@ -83,11 +83,11 @@ Inside the block each partition takes the stream and its west neighbour's
 alarms on its west edge and passes them on its east edge, so the west
 partitions (``u_ink0``, ``u_ink1``) face their east twins (``u_ink2``,
 ``u_ink3``) across a 2.05 um gap, and the rows are 11.88 um apart
-(``top_place_6``). A partition is 187.11 by 132.30 um with its stream pins on
+(``top_place_6``). A partition is 187.002 by 132.84 um with its stream pins on
 M4 (``pix_``, ``nbr_alarm`` and ``scan_in`` west, ``fwd_``, ``sts_`` and
 ``scan_out`` east, each ``fwd_`` pin at the height of its ``pix_`` pin) and
 ``clk``, ``rst_n``, ``scan_en``, ``fwd_en`` and ``cfg_`` on M5 on its south
-edge (abstract LEF of ``signoff_1``).
+edge (abstract LEF of ``signoff_2``, seventh attempt).
 
 Keep-outs
 ~~~~~~~~~
@@ -124,19 +124,20 @@ in block coordinates, from ``signoff/mnd_top.bumps.toml``:
 ======  ========================  ========================  =====
 rail    x (um)                    y (um)                    bumps
 ======  ========================  ========================  =====
-VDD     9.763 + 50k, k = 0 to 8   13.78 + 50j, j = 0 to 5   54
-VSS     34.763 + 50k, k = 0 to 7  38.78 + 50j, j = 0 to 4   40
+VDD     9.601 + 50k, k = 0 to 8   14.32 + 50j, j = 0 to 5   54
+VSS     34.601 + 50k, k = 0 to 7  39.32 + 50j, j = 0 to 4   40
 ======  ========================  ========================  =====
 
 Each bump lands on three M9 straps of its rail, 5 um apart, under a footprint
 of about 16 um. The IR analysis takes each bump as ideal, so the package and
 the chip's redistribution must hold their own drop outside the block's share.
 The block's share of the 3% static limit at 1.25 times full load is 0.5% inside
-a partition and 2.5% at the top. At that load the maps of ``signoff_2`` show
-1.154% (VDD) and 0.660% (VSS) through both levels, drawing 232.0 mW at the top,
-so the package must deliver about 330 mA at 0.7 V with the block's own drop
-within those figures. Sign-off's own analysis at full load gives 1.58% and
-1.02% at the top and 0.22% and 0.20% in the partition (``signoff_2``). Both
+a partition and 2.5% at the top. At that load the maps of ``signoff_2``
+(seventh attempt) show 1.257% (VDD) and 0.680% (VSS) through both levels,
+drawing 233.4 mW at the top, so the package must deliver about 333 mA at 0.7 V
+with the block's own drop within those figures. Sign-off's own analysis at
+full load gives 1.59% and 1.05% at the top and 0.30% and 0.27% in the
+partition (``signoff_2``). Both
 rest on the SRAMs' typical-only power and are estimates.
 
 Power
@@ -145,13 +146,13 @@ Power
 =============  ===============  ======================================  ==========
 workload       power            ratio                                   limit
 =============  ===============  ======================================  ==========
-full load      118.86 mW        reference                               
-idle           15.45 mW         14.0% of full load's standard cells     15%
-black only     31.84 mW         26.8% of full load                      40%
+full load      119.50 mW        reference                               
+idle           10.31 mW         8.3% of full load's standard cells      15%
+black only     28.79 mW         24.1% of full load                      40%
 =============  ===============  ======================================  ==========
 
 The figures come from zero-delay gate-level activity of the testbench's three
-workloads on the final netlists and SPEF at TT (``signoff_2``, sixth attempt). They rest on
+workloads on the final netlists and SPEF at TT (``signoff_2``, seventh attempt). They rest on
 the SRAMs' typical-only Liberty and are estimates.
 
 Clocks
@@ -162,20 +163,20 @@ runs at 100 MHz in both, asynchronous to ``clk``. The clock tree is inside the
 block, and the chip must deliver each clock to its pin with the insertion
 delay below taken into account. Figures are the mean arrival at the
 registers after the block's clock pin, from sign-off's report of
-``signoff_2`` (the top's own registers at the top):
+``signoff_2``, seventh attempt (the top's own registers at the top):
 
 ===========  ============  ===========  ===========  ===========
 clock        level         SS           TT           FF
 ===========  ============  ===========  ===========  ===========
-``clk``      ``mnd_top``   746.2 ps     535.7 ps     415.5 ps
-``reg_clk``  ``mnd_top``   100.4 ps     72.5 ps      57.1 ps
-``clk``      ``mnd_ink``   397.7 ps     290.0 ps     228.8 ps
+``clk``      ``mnd_top``   882.9 ps     647.3 ps     515.8 ps
+``reg_clk``  ``mnd_top``   109.1 ps     79.0 ps      62.3 ps
+``clk``      ``mnd_ink``   388.1 ps     286.5 ps     228.7 ps
 ===========  ============  ===========  ===========  ===========
 
 The partitions set the latency of ``clk``. Their registers see the clock
 about 400 ps after their own pins at SS, and those pins come late on the top's
 trunk, so every register of the top is delayed by chains of buffers to arrive
-with them, at about 750 ps (see Clock trees in :doc:`specification`). The skew across the top's
+with them, at about 880 ps (see Clock trees in :doc:`specification`). The skew across the top's
 registers is 42.5 ps and across a partition's 63.3 ps (``signoff_1``).
 
 Timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks,
@@ -210,12 +211,10 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 1 ns to every register, with no hold check, because they are asserted
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
-(``signoff_2``, sixth attempt: +9.5 ps setup and +3.5 ps hold at the top,
-+11.5 ps and +4.4 ps in the partition). Timed flat in one session, with the
+(``signoff_2``, seventh attempt: +10.5 ps setup and +7.0 ps hold at the top,
++10.6 ps and +4.7 ps in the partition). Timed flat in one session, with the
 partition in each of its four places, the same databases meet every setup
-budget (+14.3 ps at SS in func) and every hold budget at FF but three: the
-scan inputs of ``u_merge`` fed by ``u_ink3``'s ``scan_out`` miss by up to
-1.4 ps in func and shift.
+budget (+10.6 ps at SS in func) and every hold budget (+4.7 ps at FF).
 
 The partition's Liberty views hold single values at each pin, so they do
 not follow the slew that the top drives into a pin or the on-chip variation
@@ -300,20 +299,12 @@ What was not checked
   against 60 ps at TT), which the fourth attempt of ``signoff_2`` mended. That
   attempt then missed hold by 1.0 ps at FF on a scan input path, which the
   ECO stage's hold round mended in the fifth. No release has been made from
-  the fifth or sixth attempt.
-* The project's flat timing misses hold at FF by 1.4 ps on three scan paths
-  from ``u_ink3``'s ``scan_out`` into ``u_merge``, which the top's own
-  sign-off meets through the partition's views. Every port bank lies within
-  the flat check's 30 ps bound at both corners (``signoff_2``, sixth
-  attempt); in the fifth attempt the ingress bank missed it by 0.7 ps and
-  every flat path passed.
-* Idle power is 14.0% of full load, within the 15% limit but not at the 13%
-  aimed for margin.
+  the fifth, sixth or seventh attempt.
 * ``signoff run --release`` of release 1.0 fails at the top on that clock
   pin and passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).
 * The top's utilization is 49.0% from the synthesised area and 53.2% placed,
   against the 54% that the plan started from, with the partitions and the
-  channels between them left out (``signoff_2``).
+  channels between them left out (``signoff_2``, sixth and seventh attempts).
 * The SRAMs are typical-only, so power, IR drop and every timing path through
   a macro are estimates.
 

@@ -139,6 +139,25 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   of the top
                   (after the
                   swap)
+`signoff_2`_      sign-off     +10.6            0             +4.7       0                 0      8,614
+                  of the
+                  partition,
+                  seventh
+                  attempt
+`signoff_2`_      global       +18.9            0             n/a        0                 n/a    n/a
+                  route, top,
+                  seventh
+                  attempt
+`signoff_2`_      global       +10.6 (flat)     0             +4.7       n/a               n/a    n/a
+                  route, flat
+`signoff_2`_      detailed     -24.1            -642.2        +2.5       0                 0      n/a
+                  route, top
+`signoff_2`_      swap to SL   +10.5            0             +2.5       n/a               0      n/a
+`signoff_2`_      sign-off     +10.5            0             +7.0       0                 0      3,571
+                  of the top
+`signoff_2`_      flat         +10.6            0             +4.7       n/a               n/a    n/a
+                  timing,
+                  routed
 `top_clock_1`_    global       +7.46            n/a           +5.23      0                 n/a    n/a
                   route, top,
                   gates split
