@@ -13,8 +13,9 @@ itself in :doc:`specification`.
 The block is signed off. In run ``signoff_2`` (seventh attempt), rebuilt
 from a clean checkout at both levels, both the partition and the top are
 SIGNOFF PASS, and flat timing across both levels, power, IR, scan and the
-four-state run pass. The hand-off views of release 1.0 come from the third
-attempt, and this build's views from its own ``make handoff``. The open items
+four-state run pass. The hand-off views of release 2.0 come from that build,
+and ``signoff run --release`` passes at both levels
+(`release_2_0 <../runs/release_2_0.rst>`_). The open items
 are listed under `What was not checked`_. Every figure below names the run it
 comes from.
 
@@ -298,10 +299,9 @@ What was not checked
 * In release 1.0 the top failed on the clock slew of one register (65.8 ps
   against 60 ps at TT), which the fourth attempt of ``signoff_2`` mended. That
   attempt then missed hold by 1.0 ps at FF on a scan input path, which the
-  ECO stage's hold round mended in the fifth. No release has been made from
-  the fifth, sixth or seventh attempt.
-* ``signoff run --release`` of release 1.0 fails at the top on that clock
-  pin and passes at the partition (`release_1_0 <../runs/release_1_0.rst>`_).
+  ECO stage's hold round mended in the fifth
+  (`release_1_0 <../runs/release_1_0.rst>`_). Release 2.0 is built from the
+  seventh attempt.
 * The top's utilization is 49.0% from the synthesised area and 53.2% placed,
   against the 54% that the plan started from, with the partitions and the
   channels between them left out (``signoff_2``, sixth and seventh attempts).

@@ -291,4 +291,5 @@ partition's view with the flat design were run on the clean build, and once
 on bad inputs: `checks_dev_3 <checks_dev_3.rst>`_.
 
 Release 1.0 and its verdicts are recorded in `release_1_0
-<release_1_0.rst>`_.
+<release_1_0.rst>`_, and release 2.0, the first signed off, in
+`release_2_0 <release_2_0.rst>`_.
