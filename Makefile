@@ -210,7 +210,7 @@ ci-top:
 	signoff run signoff/mnd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(TOP_WORK)/early
 
 ci:
-	$(MAKE) --no-print-directory -k -j4 -O ci-bench-ink ci-bench-top ci-ink ci-top
+	$(MAKE) --no-print-directory -k -j4 -O ci-bench-ink ci-bench-top ci-ink ci-top atpg-test
 
 # sign-off
 # Both levels are built again from their sources to GDS, the partition
@@ -237,7 +237,7 @@ define signoff_step
 endef
 
 SIGNOFF_STEPS := step-top step-flat-timing step-power step-ir step-slvt step-scan-ink \
-	step-scan-top step-four-state
+	step-scan-top step-four-state step-atpg
 
 .PHONY: signoff signoff-build signoff-ink-build signoff-top-build signoff-steps step-ink $(SIGNOFF_STEPS)
 
@@ -281,6 +281,9 @@ step-scan-top:
 
 step-four-state:
 	$(call signoff_step,four-state,$(MAKE) --no-print-directory four-state)
+
+step-atpg:
+	$(call signoff_step,atpg,$(MAKE) --no-print-directory atpg)
 
 signoff-steps: $(SIGNOFF_STEPS)
 

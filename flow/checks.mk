@@ -1,6 +1,6 @@
 # Project checks that signoff does not make
 
-.PHONY: four-state slvt scan-shift flat-timing power-figures scorer-srams ir-maps
+.PHONY: four-state slvt scan-shift flat-timing power-figures scorer-srams ir-maps atpg atpg-test
 
 four-state:
 	python3 scripts/four_state.py
@@ -47,3 +47,21 @@ IR_ARGS ?=
 
 ir-maps:
 	python3 scripts/ir_maps.py $(IR_LEVELS) $(IR_ARGS)
+
+# Stuck-at patterns of both final netlists, the top with its partitions in
+# place, at a pinned thread count so that a run repeats exactly.
+ATPG_ARGS ?=
+
+atpg:
+	python3 scripts/atpg.py --ink $(INK_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb $(ATPG_ARGS)
+
+# The engine and its SAT solver on small cases
+ATPG_TEST_BIN := build/atpg_test
+
+atpg-test:
+	@mkdir -p $(ATPG_TEST_BIN)
+	g++ -O2 -std=c++17 -Wall -Wextra -o $(ATPG_TEST_BIN)/sat_test atpg/sat.cpp atpg/sat_test.cpp
+	$(ATPG_TEST_BIN)/sat_test tests/cases/sat
+	g++ -O2 -std=c++17 -Wall -Wextra -pthread -o $(ATPG_TEST_BIN)/mnd_atpg atpg/model.cpp atpg/circuit.cpp \
+		atpg/faults.cpp atpg/generate.cpp atpg/sat.cpp atpg/main.cpp
+	python3 tests/atpg_engine_test.py $(ATPG_TEST_BIN)/mnd_atpg
