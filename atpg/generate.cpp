@@ -583,8 +583,10 @@ void Generator::mark_exact(int depth) {
       const CellType& type = m_.types[cell.type];
       if (type.kind == Kind::ScanFlop) {
         exact_mark_[flop_at(f, c_.flop_of[inst])] = stamp_;
-      } else if (c_.position[inst] >= 0 && left > 0) {
-        for (int p = 0; p < type.inputs; ++p) seeds.push_back({m_.pin_net[cell.first_pin + p], left - 1});
+      } else if (c_.position[inst] >= 0 && (left > 0 || c_.clock_cell[inst])) {
+        // clock buffers and gates cost no depth, so that a gate's enable is reached
+        int next = c_.clock_cell[inst] ? left : left - 1;
+        for (int p = 0; p < type.inputs; ++p) seeds.push_back({m_.pin_net[cell.first_pin + p], next});
       }
     }
   };
@@ -608,6 +610,66 @@ void Generator::mark_exact(int depth) {
           seeds.push_back({m_.pin_net[cell.first_pin + p], depth});
     }
   back(1, seeds);
+}
+
+// True where every path from the fault ends on a memory's write data pin
+// whose read data bit drives nothing: no sequence of captures can see it.
+bool Generator::dead_end(int fault) {
+  int pin = fault / 2;
+  int inst = m_.pin_inst[pin];
+  const CellType& type = m_.types[m_.insts[inst].type];
+  int local = pin - m_.insts[inst].first_pin;
+  std::vector<int> stack;
+  ++exact_stamp_;
+  auto sink = [&](int sink_inst, int sink_local) {
+    const Instance& cell = m_.insts[sink_inst];
+    const CellType& sink_type = m_.types[cell.type];
+    if (!sink_type.memory) return false;
+    for (size_t b = 0; b < sink_type.write_data.size(); ++b)
+      if (sink_type.write_data[b] == sink_local) {
+        int net = m_.pin_net[cell.first_pin + sink_type.read_data[b]];
+        return net < 0 || (c_.loads[net].empty() && !c_.output_net[net]);
+      }
+    return false;
+  };
+  auto push_outputs = [&](int from) {
+    const Instance& cell = m_.insts[from];
+    const CellType& from_type = m_.types[cell.type];
+    for (int o = from_type.inputs; o < static_cast<int>(from_type.pins.size()); ++o) {
+      int net = m_.pin_net[cell.first_pin + o];
+      if (net >= 0 && exact_net_[net] != exact_stamp_) {
+        exact_net_[net] = exact_stamp_;
+        stack.push_back(net);
+      }
+    }
+  };
+  if (local >= type.inputs) {
+    int net = m_.pin_net[pin];
+    if (net < 0) return false;
+    exact_net_[net] = exact_stamp_;
+    stack.push_back(net);
+  } else if (c_.position[inst] >= 0) {
+    push_outputs(inst);
+  } else {
+    return sink(inst, local);
+  }
+  bool reached = false;
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (c_.output_net[net]) return false;
+    for (int load : c_.loads[net]) {
+      int next = m_.pin_inst[load];
+      if (c_.position[next] >= 0) {
+        push_outputs(next);
+      } else if (sink(next, load - m_.insts[next].first_pin)) {
+        reached = true;
+      } else {
+        return false;
+      }
+    }
+  }
+  return reached;
 }
 
 Reach Generator::reach(int fault) {

@@ -19,7 +19,7 @@ struct Options {
   bool release_constants = false;  // test-mode constant ports as free values
   long conflict_limit = 10000;
   long clause_limit = 400000;
-  int exact_depth = 4;              // cells followed back in later frames
+  int exact_depth = 8;              // cells followed back in later frames
 };
 
 enum class Outcome { Sat, Unsat, Unknown };
@@ -40,6 +40,7 @@ class Generator {
  public:
   explicit Generator(const Circuit& circuit);
   Reach reach(int fault);
+  bool dead_end(int fault);
   Attempt detect(int fault, const Options& options);
   Attempt excite(int fault, const Options& options);
 

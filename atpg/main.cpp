@@ -33,7 +33,7 @@ struct Settings {
   long conflicts = 10000;
   long memory_conflicts = 1000;
   long memory_clauses = 150000;
-  int exact_depth = 4;
+  int exact_depth = 8;
   int batch = 16;
   bool every_fault = false;
 };
@@ -290,6 +290,15 @@ void Engine::deterministic_phase() {
         };
         Reach reach = generator.reach(fault);
         if (!reach.observed && reach.black_box) {
+          if (generator.dead_end(fault)) {
+            // the three-pulse instance has no observation point and is UNSAT as it stands
+            Options options;
+            options.frames = 3;
+            options.conflict_limit = s_.memory_conflicts;
+            Attempt proof = run(options);
+            result.cls = proof.outcome == Outcome::Unsat ? FaultClass::UU : FaultClass::AB;
+            return;
+          }
           if (!through_memory()) result.cls = FaultClass::AU;
           return;
         }
@@ -507,12 +516,16 @@ void Engine::chain_phase() {
   std::vector<int> candidates;
   for (size_t i = 0; i < status_.size(); ++i) {
     if (status_[i] == FaultClass::DS) continue;
-    int inst = m_.pin_inst[fault_pin(f_.collapsed[i])];
-    int net = m_.pin_net[fault_pin(f_.collapsed[i])];
-    bool near = shift_cell[inst];
-    if (!near && net >= 0)
+    // an input pin fault acts on its own cell, an output pin fault on the loads of its net
+    int pin = fault_pin(f_.collapsed[i]);
+    int inst = m_.pin_inst[pin];
+    int net = m_.pin_net[pin];
+    bool output = pin - m_.insts[inst].first_pin >= m_.types[m_.insts[inst].type].inputs;
+    bool near = !output && shift_cell[inst];
+    if (output && net >= 0) {
+      near = c_.output_net[net] != 0;
       for (int load : c_.loads[net]) near |= shift_cell[m_.pin_inst[load]] != 0;
-    if (!near && net >= 0 && c_.driver[net] >= 0) near |= shift_cell[m_.pin_inst[c_.driver[net]]] != 0;
+    }
     if (near) candidates.push_back(static_cast<int>(i));
   }
   std::printf("  chain test: %zu candidate faults, %d shift cycles\n", candidates.size(), 2 * length);

@@ -23,7 +23,7 @@ func MUX2 Y A S NOT AND B S AND OR
 type SDFH scanflop in CLK D SE SI out QN
 type ICG clockgate in CLK ENA SE out GCLK
 type BOX macro in A out Z
-type RAM macro in clk ce_in we_in addr_in[0] wd_in[0] wd_in[1] out rd_out[0] rd_out[1]
+type RAM macro in clk ce_in we_in addr_in[0] wd_in[0] wd_in[1] wd_in[2] out rd_out[0] rd_out[1] rd_out[2]
 """
 
 
@@ -138,7 +138,8 @@ def parity(width=12):
 
 def memory():
     # A write mux whose only load is a memory: its faults need a write in the
-    # first pulse and a read of the same address in the second.
+    # first pulse and a read of the same address in the second. The third
+    # data bit is never read, so its write logic cannot be seen.
     m = Model("memory")
     m.cell("SDFH", "pick", CLK="clk", D="pick_d", SE="scan_en", SI="si", QN="pick_q")
     m.cell("SDFH", "word0", CLK="clk", D="word0_q", SE="scan_en", SI="pick_q", QN="word0_q")
@@ -153,17 +154,19 @@ def memory():
     m.cell("INV", "read_hold", A="read_q", Y="read_d")
     m.cell("AND2", "select0", A="word0_q", B="pick_q", Y="wd0")
     m.cell("AND2", "select1", A="word1_q", B="pick_q", Y="wd1")
+    m.cell("AND2", "select2", A="word1_q", B="read_q", Y="wd2")
     m.cell("OR2", "enable", A="pick_q", B="read_q", Y="ce")
     m.cell("ICG", "ram_gate", CLK="clk", ENA="ce", SE="scan_en", GCLK="ram_clk")
     m.cell("RAM", "ram", **{"clk": "ram_clk", "ce_in": "ce", "we_in": "pick_q", "addr_in[0]": "address_q",
-                            "wd_in[0]": "wd0", "wd_in[1]": "wd1", "rd_out[0]": "rd0", "rd_out[1]": "rd1"})
+                            "wd_in[0]": "wd0", "wd_in[1]": "wd1", "wd_in[2]": "wd2", "rd_out[0]": "rd0",
+                            "rd_out[1]": "rd1", "rd_out[2]": "rd2"})
     m.ports = [("input", "clk", "clk"), ("input", "scan_en", "scan_en"), ("input", "scan_in[0]", "si"),
                ("output", "scan_out[0]", "so")]
     m.tail = ["shift_enable scan_en", "clock clk"]
     chain(m, [("pick", (0, 1)), ("word0", (1, 0)), ("word1", (0, 1)), ("address", (1, 0)), ("read", (0, 1)),
               ("out0", (1, 0)), ("out1", (0, 1))])
     expected = {("select0/Y", 0): "DS", ("select1/A", 1): "DS", ("ram/wd_in[0]", 1): "DS",
-                ("ram/rd_out[1]", 0): "DS"}
+                ("ram/rd_out[1]", 0): "DS", ("select2/Y", 0): "UU", ("select2/A", 1): "UU"}
     return m, expected, []
 
 
