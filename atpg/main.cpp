@@ -41,6 +41,7 @@ struct Settings {
 struct Pattern {
   int clock = 0;
   int captures = 1;
+  bool random = false;
   std::vector<uint8_t> inputs;  // per input port
   std::vector<uint8_t> states;  // per scan flop
 };
@@ -108,6 +109,7 @@ class Engine {
   void random_phase();
   void deterministic_phase();
   void chain_phase();
+  void compact();
   void write(const std::string& folder, double seconds);
 
  private:
@@ -128,7 +130,7 @@ class Engine {
   std::vector<int> first_;          // detecting pattern, numbered without the chain test
   std::vector<Pattern> patterns_;
   int random_kept_ = 0;
-  long sat_calls_ = 0, sat_sat_ = 0, sat_unsat_ = 0, sat_unknown_ = 0, unverified_ = 0, contradictions_ = 0, shift_open_ = 0;
+  long sat_calls_ = 0, sat_sat_ = 0, sat_unsat_ = 0, sat_unknown_ = 0, unverified_ = 0, contradictions_ = 0, shift_open_ = 0, compacted_from_ = 0;
   double random_seconds_ = 0, deterministic_seconds_ = 0, chain_seconds_ = 0;
   int random_blocks_run_ = 0;
 };
@@ -195,6 +197,7 @@ void Engine::random_phase() {
     int clock = (c_.clock_ports.size() > 1 && b % 8 == 7) ? 1 : 0;
     for (Pattern& pattern : block) {
       pattern.clock = clock;
+      pattern.random = true;
       pattern.inputs.assign(m_.inputs.size(), 0);
       for (size_t f = 0; f < c_.free_inputs.size(); ++f)
         pattern.inputs[c_.free_inputs[f]] = c_.reset_inactive[f] >= 0 ? c_.reset_inactive[f] : (random() & 1);
@@ -453,6 +456,53 @@ void Engine::deterministic_phase() {
     }
   }
   deterministic_seconds_ = seconds_since(start);
+}
+
+// Reverse-order fault simulation: the later patterns, which target the
+// hard faults, are simulated first, and a pattern that then detects no
+// fault first is dropped.
+void Engine::compact() {
+  auto start = std::chrono::steady_clock::now();
+  std::vector<FaultClass> before = status_;
+  std::vector<int> first_before = first_;
+  for (size_t i = 0; i < status_.size(); ++i)
+    if (status_[i] == FaultClass::DS) status_[i] = FaultClass::Undecided, first_[i] = -1;
+  std::vector<Pattern> kept;
+  for (size_t end = patterns_.size(); end > 0;) {
+    size_t begin = end - 1;
+    while (begin > 0 && end - begin < 64 && patterns_[begin - 1].clock == patterns_[end - 1].clock &&
+           patterns_[begin - 1].captures == patterns_[end - 1].captures)
+      --begin;
+    std::vector<const Pattern*> block;
+    for (size_t p = begin; p < end; ++p) block.push_back(&patterns_[p]);
+    std::vector<char> useful = credit(block, 1 << 30);
+    std::vector<int> index(64, -1);
+    for (size_t b = block.size(); b-- > 0;)
+      if (useful[b]) {
+        index[b] = static_cast<int>(kept.size());
+        kept.push_back(patterns_[begin + b]);
+      }
+    for (size_t i = 0; i < first_.size(); ++i)
+      if (first_[i] >= (1 << 30)) first_[i] = index[first_[i] - (1 << 30)];
+    end = begin;
+  }
+  // every fault that was detected must be detected again
+  long lost = 0;
+  for (size_t i = 0; i < status_.size(); ++i)
+    if (before[i] == FaultClass::DS && status_[i] != FaultClass::DS) ++lost;
+  if (lost) {
+    status_ = before;
+    first_ = first_before;
+    std::printf("  compaction: %ld faults lost, patterns kept as they were\n", lost);
+    return;
+  }
+  std::reverse(kept.begin(), kept.end());
+  const int count = static_cast<int>(kept.size());
+  for (size_t i = 0; i < first_.size(); ++i)
+    if (status_[i] == FaultClass::DS) first_[i] = count - 1 - first_[i];
+  std::printf("  compaction: %zu patterns to %d, %.0f s\n", patterns_.size(), count, seconds_since(start));
+  compacted_from_ = static_cast<long>(patterns_.size());
+  patterns_ = std::move(kept);
 }
 
 int Engine::longest() const {
@@ -715,8 +765,11 @@ void Engine::write(const std::string& folder, double seconds) {
   out << "  },\n";
   long clock_patterns[4] = {0, 0, 0, 0};
   for (const Pattern& pattern : patterns_) ++clock_patterns[pattern.clock];
-  out << "  \"patterns\": {\"chain\": 1, \"scan\": " << scan_patterns << ", \"random\": " << random_kept_
-      << ", \"deterministic\": " << scan_patterns - random_kept_ << ", \"three_captures\": " << memory_patterns;
+  long random_patterns = 0;
+  for (const Pattern& pattern : patterns_) random_patterns += pattern.random;
+  out << "  \"patterns\": {\"chain\": 1, \"scan\": " << scan_patterns << ", \"random\": " << random_patterns
+      << ", \"deterministic\": " << scan_patterns - random_patterns << ", \"three_captures\": " << memory_patterns
+      << ", \"before_compaction\": " << compacted_from_;
   for (size_t k = 0; k < m_.clocks.size(); ++k) out << ", \"capture_" << m_.clocks[k] << "\": " << clock_patterns[k];
   out << "},\n";
   char text[400];
@@ -753,6 +806,7 @@ int main(int argc, char** argv) {
       else if (arg == "--random-blocks") settings.random_blocks = std::stoi(value());
       else if (arg == "--conflicts") settings.conflicts = std::stol(value());
       else if (arg == "--batch") settings.batch = std::stoi(value());
+      else if (arg == "--random-stop") settings.random_stop = std::stoi(value());
       else if (arg == "--every-fault") settings.every_fault = true;
       else if (arg == "--memory-conflicts") settings.memory_conflicts = std::stol(value());
       else if (arg == "--memory-clauses") settings.memory_clauses = std::stol(value());
@@ -783,6 +837,7 @@ int main(int argc, char** argv) {
     Engine engine(model, circuit, faults, settings);
     engine.random_phase();
     engine.deterministic_phase();
+    engine.compact();
     engine.chain_phase();
     engine.write(settings.out, seconds_since(start));
     std::printf("mnd_atpg: done in %.0f s, report in %s/report.json\n", seconds_since(start), settings.out.c_str());

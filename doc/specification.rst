@@ -477,6 +477,44 @@ scan controls the reset. Chains never mix clocks, a partition's chains enter
 on its west edge and leave on its east edge, and no chain has more than 1,500
 flops.
 
+Stuck-at test
+~~~~~~~~~~~~~
+
+The production test of the block is a stuck-at pattern set applied through the
+chains. ``scan_mode`` is high for the whole test. Each pattern is loaded with
+``scan_en`` high while ``clk`` and ``reg_clk`` both shift at 100 MHz, then
+captured with ``scan_en`` low, then unloaded while the next pattern is loaded.
+A capture pulses one clock only, ``clk`` or ``reg_clk``, never both, so the
+crossings between them need no hold check in capture. Clock gates are held
+open in shift by their test enable and follow their enables in capture.
+
+=====================  =============================================================
+step                   what the tester does (10 ns cycles)
+=====================  =============================================================
+load and unload        ``scan_en`` high; ``scan_in`` applied at 0 ns, ``scan_out``
+                       strobed at 4 ns, both clocks pulse from 5 to 9 ns; as many
+                       cycles as the longest chain, shorter chains padded at the
+                       ``scan_in`` end
+capture                ``scan_en`` low; the pattern's inputs applied at 0 ns of the
+                       first capture cycle and held, the outputs strobed at 4 ns of
+                       that cycle, one pulse of the capture clock from 5 to 9 ns in
+                       each capture cycle
+=====================  =============================================================
+
+``rst_n`` and ``reg_rst_n`` are held inactive in shift. In capture they are
+inputs of the pattern like any other, inactive except in the patterns that
+test the reset paths. ``scan_in`` is held low in capture.
+
+Most patterns capture once. A pattern for the logic around an SRAM captures
+three times on ``clk``: the first pulse writes a word, the second reads the
+same address, and the third captures the read data in the flops that take it.
+Nothing else is known of an SRAM's contents in test, because the macros are
+clocked during shift with whatever the chains hold. The arrays themselves are
+not tested by scan.
+
+The chain test comes first: a load of ``0011`` repeated along every chain,
+unloaded without a capture.
+
 Clock gating
 ~~~~~~~~~~~~
 

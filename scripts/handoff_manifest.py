@@ -59,7 +59,15 @@ def level_inputs(level, results, logs, checks, sdc_dir):
                        [ir / "openroad.log"], {"rail": rail}))
         inputs.append((f"ir/{level}_{rail}.csv", ir / f"{rail}.voltage.csv", "ir table", "ir-maps",
                        [ir / "openroad.log"], {"rail": rail}))
+    test = checks / "atpg" / level
+    inputs.append((f"test/{level}_chains.txt", test / "chains.txt", "scan chains", "atpg", [test / "model.log"], {}))
+    inputs.append((f"test/{level}.stil", test / f"{level}.stil", "stuck-at patterns", "atpg",
+                   [test / "engine.log", test / "stil.log", test / "serial.log"], {}))
+    inputs.append((f"test/{level}_coverage.json", test / "report.json", "stuck-at coverage", "atpg",
+                   [test / "engine.log"], {}))
     if level == "mnd_top":
+        inputs.append(("test/coverage.txt", checks / "atpg" / "coverage.txt", "coverage summary", "atpg", [], {}))
+        inputs.append(("test/protocol.txt", checks / "atpg" / "protocol.txt", "test protocol", "atpg", [], {}))
         power = checks / "power"
         inputs.append(("power/figures.json", power / "figures.json", "power", "power-figures",
                        [power / figure / "sta.log" for figure in ("full", "idle", "black")], {}))
