@@ -3,6 +3,7 @@
 #include <atomic>
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <fstream>
 #include <iostream>
@@ -348,6 +349,12 @@ void Engine::deterministic_phase() {
           result.cls = FaultClass::TI;
           return;
         }
+        // A fault that also reaches a memory or a non-scan flop can show in a
+        // later capture, so a proof over one capture does not make it redundant.
+        if (reach.black_box) {
+          result.cls = FaultClass::AU;
+          return;
+        }
         options.release_constants = true;
         result.cls = FaultClass::RE;
         bool constants = false;
@@ -605,7 +612,13 @@ void Engine::chain_phase() {
   std::vector<char> candidate(status_.size(), 0);
   for (int i : candidates) candidate[i] = 1;
   for (size_t i = 0; i < status_.size(); ++i) {
-    if (status_[i] == FaultClass::DS && proven_untestable(tentative_[i])) ++contradictions_;
+    if (status_[i] == FaultClass::DS && proven_untestable(tentative_[i])) {
+      ++contradictions_;
+      if (std::getenv("ATPG_TRACE"))
+        std::fprintf(stderr, "contradiction %s %d %s pattern %d captures %d\n",
+                     m_.pin_name(fault_pin(f_.collapsed[i])).c_str(), fault_value(f_.collapsed[i]),
+                     class_name(tentative_[i]), first_[i], first_[i] >= 0 ? patterns_[first_[i]].captures : 0);
+    }
     if (status_[i] != FaultClass::Undecided) continue;
     status_[i] = tentative_[i] == FaultClass::Undecided ? FaultClass::AB : tentative_[i];
     if (candidate[i] && proven_untestable(status_[i])) {
