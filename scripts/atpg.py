@@ -42,7 +42,10 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, log, timeout):
+PROBLEMS = []
+
+
+def run(command, log, timeout, required=True):
     print(f"  {' '.join(str(part) for part in command)}")
     started = time.monotonic()
     try:
@@ -54,6 +57,10 @@ def run(command, log, timeout):
     text = Path(log).read_text(errors="replace")
     if result.returncode != 0:
         print("\n".join(text.strip().splitlines()[-15:]))
+        if not required:
+            PROBLEMS.append(f"{Path(str(command[1])).name} exited with {result.returncode}, "
+                            f"see {os.path.relpath(log, ROOT)}")
+            return text
         fail(f"{Path(command[-1] if command[0] == 'python3' else command[0]).name} exited with "
              f"{result.returncode}, see {os.path.relpath(log, ROOT)}")
     print(f"    {time.monotonic() - started:.0f} s")
@@ -88,7 +95,7 @@ def level(name, design, partition, engine, out, args):
                    "--faults", folder / "faults.txt", "--out", folder / "serial"]
         if partition:
             command += ["--partition", partition]
-        report["serial"] = run(command, folder / "serial.log", args.timeout)
+        report["serial"] = run(command, folder / "serial.log", args.timeout, required=False)
     return report
 
 
@@ -129,7 +136,7 @@ def main():
     # coverage table
     header = ["logic", "faults"] + list(CLASSES) + ["FC %", "TC %"]
     rows = []
-    problems = []
+    problems = list(PROBLEMS)
     for name, report in reports.items():
         for region, counts in report["regions"].items():
             if name == "mnd_ink" and region != "all":
