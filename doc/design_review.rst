@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 reviewers who had only the requirements and the plan, and again later from the
 plan alone. Each row is a fault that the review showed with a concrete case,
-except the T rows, which a testbench run found. The fix is in
+except the T rows, which a testbench run found, and the D rows, which came
+from the stuck-at test of release 2.1. The fix is in
 :doc:`specification` and the cover names a testbench run (``+test=NAME``) or a
 flow run.
 
@@ -218,3 +219,28 @@ flow run.
      - ``signoff_2`` (the first and the seventh attempts), ``idle_gates_2``
        to ``idle_gates_8``, the power figures of each clean build, and
        ``reset_core``'s reset after the gates have shut.
+   * - D1
+     - Release 2.0 went to hand-off with full scan and a shift flush, but with
+       no fault list, pattern set or coverage figure. The first stuck-at run
+       on the placed partition, with the SRAMs as black boxes and one capture,
+       reached 85.1% test coverage: the band banks' write multiplexers
+       (63,479 faults) load only an SRAM, so no single capture sees them.
+     - serious
+     - The project's own ATPG (``atpg/``, ``make atpg``) with patterns that
+       write a word, read the same address and capture it through the SRAM
+       behavioural model. The final partition reaches 99.04% test coverage
+       and the whole design 98.80%; the top's own logic is at 96.55%
+       (pending). The arrays are not tested by scan, and :doc:`integration`
+       says so.
+     - ``runs/atpg_1.rst``, ``make atpg``
+   * - D2
+     - The integration notes said that capture at the shift rate is covered
+       by the functional timing at 1 GHz, but no run had timed the capture
+       mode, in which ``scan_mode`` is high, ``scan_en`` low and the core
+       reset comes straight from ``rst_n``.
+     - minor
+     - The sentence is withdrawn. A ``capture`` mode of the flat timing run
+       (``scan_mode`` high, ``scan_en`` low, both clocks at 10 ns, at SS and
+       FF, with the crossings between the clocks not timed, since a capture
+       pulses one clock) is not yet in the main line (pending).
+     - none yet

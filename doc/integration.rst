@@ -268,8 +268,61 @@ non-scan flops              the reset synchronisers only
 ==========================  =====================================================
 
 The shift simulation of ``signoff_2`` flushed every chain of both final
-databases. Capture at the shift rate is covered by the functional timing at
-1 GHz, except that the core reset then comes from ``rst_n`` directly.
+databases. The capture cycle is described under Test below.
+
+Test
+----
+
+The block's production test is a stuck-at pattern set through the chains,
+made by ``make atpg`` from the final netlists of both levels and written in
+STIL (IEEE 1450). The protocol is in :doc:`specification` (Stuck-at test)
+and in the hand-off's ``test/protocol.txt``. The tester holds ``scan_mode``
+high, loads and unloads at 100 MHz with ``scan_en`` high and both clocks
+pulsing, and captures with ``scan_en`` low and one clock, ``clk`` or
+``reg_clk``. Most patterns capture once. The patterns for the logic around
+the SRAMs capture three times on ``clk`` (a write, a read of the same address
+and the capture of the read word). Pattern 0 is the chain test.
+
+The hand-off holds, for each level, the chain description
+(``test/<level>_chains.txt``: each chain's ``scan_in`` and ``scan_out`` ports,
+clock, length and flops from ``scan_in``), the STIL patterns with their
+expected unload values, and the coverage report (``test/<level>_coverage.json``,
+with ``test/coverage.txt`` for the table below).
+
+=============================  ===========  =========  =========  ========  ==========
+logic                          faults       FC %       TC %       patterns  test time
+=============================  ===========  =========  =========  ========  ==========
+``mnd_ink`` alone, final       473,208      97.60      99.04      2,675     15.2 ms
+``mnd_top`` whole design       2,052,394    97.21      98.80      9,978     129.5 ms
+partitions in place            473,208      97.03 to   98.94 to
+                               each         97.57      99.05
+``mnd_top`` own logic          159,562      96.08      96.55
+=============================  ===========  =========  =========  ========  ==========
+
+Fault coverage (FC) is detected faults over all single stuck-at faults on
+the pins of every standard cell and SRAM macro; test coverage (TC) leaves out
+the faults proven untestable (tied, blocked by ``scan_mode``, redundant, or
+unused), each by an UNSAT result of the engine's SAT solver under the test
+constants. Taps, fillers and decaps have no signal pins and are left out
+(85,338 cells in the partition). The test time is the patterns times the
+longest chain plus the capture cycles, at 100 MHz. The figures come from
+run ``atpg_1``: the partition's from its final netlist, the top's from the
+top's placed database with the four final partitions in place. The top's own
+logic is under the 98% target. Its largest class not detected is scan enable
+pins stuck at 0 (2,094 faults), which make a flop take D in shift and which
+the chain test cannot see where D comes from an SRAM or a synchroniser. The
+top's patterns were not yet written as STIL.
+
+In the partitions the largest class not detected is the aborted faults of
+the SRAM ports' address and enable logic: a stuck address bit writes the word to another
+address, and seeing it needs a second write to a known address before the
+read, four pulses or more, which the pattern generator does not build.
+
+The SRAM arrays are not tested by scan. The patterns know nothing of a
+macro's contents except a word that they have just written, and the macros
+are clocked during shift with whatever the chains hold. The chip must test
+the arrays by other means, such as a memory BIST of its own, since the block
+has none.
 
 SRAM models
 -----------
@@ -316,7 +369,7 @@ From a clean checkout with the tools of the README:
 .. code-block:: text
 
     make signoff-build
-    make power-figures ir-maps
+    make power-figures ir-maps atpg
     make handoff
 
 ``signoff-build`` runs ``ink-gds`` and ``ink-views`` first, because the top

@@ -234,6 +234,14 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   slack of
                   the
                   partition
+`atpg_1`_         stuck-at     n/a              n/a           n/a        n/a               n/a    n/a
+                  test (TC
+                  99.04%
+                  partition,
+                  98.80%
+                  whole,
+                  96.55%
+                  top's own)
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -270,6 +278,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_6: idle_gates_6.rst
 .. _idle_gates_7: idle_gates_7.rst
 .. _idle_gates_8: idle_gates_8.rst
+.. _atpg_1: atpg_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
