@@ -98,8 +98,17 @@ Fault coverage is 97.60%. The set is 2,675 patterns (the chain test, 179
 random, 2,495 deterministic, 876 of them with three pulses; 4,789 before
 compaction), 15.16 ms at 100 MHz. Taps, fillers and decaps (85,338 cells) have
 no signal pins and are left out; the four SRAMs' 1,068 pins are in. The engine
-took 582 s. The top's part of the step had not finished when this record was
+took 582 s. The step's serial simulation of the partition's STIL on the final
+netlist matched every one of 788,046 strobes over 73,615 cycles (129
+patterns), and its 20 planted detected faults failed and 5 redundant ones
+passed. The top's part of the step had not finished when this record was
 written.
+
+In the same clean build, ``signoff`` gave SIGNOFF PASS at both levels
+(``mnd_ink`` 28 checks, ``mnd_top`` 29), and flat timing, scan shift at both
+levels, the SLVT share and the four-state run passed. The power figures, IR
+maps, the test step and the hand-off had not finished, so the build is not a
+release.
 
 The top
 -------
