@@ -239,8 +239,10 @@ flow run.
        mode, in which ``scan_mode`` is high, ``scan_en`` low and the core
        reset comes straight from ``rst_n``.
      - minor
-     - The sentence is withdrawn. A ``capture`` mode of the flat timing run
-       (``scan_mode`` high, ``scan_en`` low, both clocks at 10 ns, at SS and
-       FF, with the crossings between the clocks not timed, since a capture
-       pulses one clock) is not yet in the main line (pending).
-     - none yet
+     - A ``capture`` mode of the flat timing run (``scan_mode`` high,
+       ``scan_en`` low, both clocks at 10 ns, the tester's port timing, at SS
+       and FF) meets setup by 3,452 ps and hold by 4.7 ps. The crossings are
+       not timed, since a capture pulses one clock. The sentence now covers
+       only the paths inside each clock, and the notes name the reset paths
+       and the tester's port timing as timed in capture alone.
+     - ``runs/capture_1.rst``, ``make flat-timing``

@@ -283,6 +283,18 @@ pulsing, and captures with ``scan_en`` low and one clock, ``clk`` or
 the SRAMs capture three times on ``clk`` (a write, a read of the same address
 and the capture of the read word). Pattern 0 is the chain test.
 
+Capture is timed by the ``capture`` mode of ``make flat-timing``, with both
+clocks at 10 ns and the tester applying inputs at 0 ns, strobing outputs at
+4 ns and pulsing the clock at 5 ns of each cycle. On the final netlists it
+meets setup by 3,452.4 ps at SS and hold by 4.7 ps at FF
+(``capture_1``). For the paths inside each clock the functional timing
+at 1 GHz covers capture, since their hold is that of ``func`` and their setup
+has over 3 ns to spare at 10 ns. It does not cover the paths from ``rst_n``,
+which reaches the core registers directly while ``scan_mode`` is high, or the
+tester's input and output timing, which only the capture mode times. The
+crossings between the clocks are not timed in capture, because a capture
+pulses one clock.
+
 The hand-off holds, for each level, the chain description
 (``test/<level>_chains.txt``: each chain's ``scan_in`` and ``scan_out`` ports,
 clock, length and flops from ``scan_in``), the STIL patterns with their

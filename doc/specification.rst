@@ -901,6 +901,15 @@ view should allow. It does not fail on a difference, because the paths across
 the boundary are judged flat above. It fails when a session does not finish
 or a group has no pin compared.
 
+A third mode, ``capture``, times the stuck-at test's capture cycle. It reads
+the top's SDC in ``shift`` and then ``constraints/mnd_capture.sdc``, which
+holds ``scan_en`` at 0, lets the tester drive ``rst_n`` and ``reg_rst_n``,
+and gives every port 5 ns of input delay and 1 ns of output delay from the
+clock pin, for inputs applied at 0 ns, outputs strobed at 4 ns and the pulse
+at 5 ns of each 10 ns cycle. The crossings between the clocks are false paths
+there, because a capture pulses one clock. The ten worst setup and hold
+endpoints at each corner go to ``capture_paths.rpt``.
+
 The port budgets in the flat sessions count from a register nearest the flat
 mean arrival, as the SDC asks. sta has no database of its own, so the flat
 script names the SRAMs (and in a view session the partition) as blocks to the

@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP_RESULTS = "mnd_top/results/asap7/mnd_top/base"
 INK_RESULTS = "mnd_ink/results/asap7/mnd_ink/base"
 PARTITIONS = ("u_ink0", "u_ink1", "u_ink2", "u_ink3")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
 SKEW_LIMIT_PS = 30.0
 
@@ -33,6 +33,10 @@ OUTPUT_GROUPS = ("fwd_", "sts_")
 
 # estimate_parasitics writes this date into every SPEF it makes.
 ESTIMATE_DATE = '*DATE "11:11:11 Fri 11 11, 1111"'
+
+# Capture reads the level SDC in shift and then its own.
+LEVEL_MODE = {"capture": "shift"}
+WORST_COUNT = 10
 
 # Lines that every session prints and that change nothing
 KNOWN_LINES = [
@@ -74,7 +78,8 @@ def run_session(mode, corner, files, out, timeout, view=None):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.iterdir():
         stale.unlink()
-    environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder),
+    environment = dict(os.environ, SIGNOFF_MODE=LEVEL_MODE.get(mode, mode), FLAT_MODE=mode,
+                       FLAT_CORNER=corner, FLAT_OUT=str(folder),
                        FLAT_PARTITIONS=" ".join(PARTITIONS), FLAT_VIEW=view or "", **files)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     command = ["sta", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
@@ -134,6 +139,20 @@ def read_session(folder, text, required):
     if len(rows) != int(figures["arrival"].split()[0]):
         raise ValueError("arrival.tsv is not complete")
     return figures, rows
+
+
+def worst_paths(folder):
+    """{check: [(slack, start, launch clock, end, capture clock), ...]}, worst first, from worst.tsv."""
+    found = {"setup": [], "hold": []}
+    with open(folder / "worst.tsv") as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            found[row["check"]].append((float(row["slack_ps"]), row["startpoint"], row["launch_clock"],
+                                        row["endpoint"], row["capture_clock"]))
+    for check, rows in found.items():
+        if not rows:
+            raise ValueError(f"no {check} paths in worst.tsv")
+        found[check] = sorted(rows)[:WORST_COUNT]
+    return found
 
 
 def spread(values):
@@ -319,6 +338,8 @@ def main():
     parser.add_argument("--ink-liberty", default=f"{INK_RESULTS}/mnd_ink_{{corner}}.lib",
                         help="the partition's view at each corner")
     parser.add_argument("--sdc", default="constraints/mnd_top.sdc")
+    parser.add_argument("--capture-sdc", default="constraints/mnd_capture.sdc",
+                        help="read after --sdc in the capture sessions")
     parser.add_argument("--estimated-top", action="store_true",
                         help="accept a top SPEF from estimate_parasitics; the run then fails whatever it finds")
     parser.add_argument("--out", default="build/checks/flat_timing", help="work folder")
@@ -333,8 +354,8 @@ def main():
     for key, path in (("FLAT_TOP_NETLIST", args.top_netlist), ("FLAT_TOP_SPEF", args.top_spef),
                       ("FLAT_INK_NETLIST", args.ink_netlist), ("FLAT_INK_SPEF", args.ink_spef),
                       *((f"liberty_{corner}", args.ink_liberty.format(corner=corner)) for corner in CORNERS),
-                      ("FLAT_SDC", args.sdc)):
-        path = ROOT / path if key == "FLAT_SDC" else build / path
+                      ("FLAT_SDC", args.sdc), ("FLAT_CAPTURE_SDC", args.capture_sdc)):
+        path = ROOT / path if key.endswith("_SDC") else build / path
         if not path.is_file():
             fail(f"{os.path.relpath(path, ROOT)} does not exist")
         files[key] = str(path)
@@ -354,7 +375,7 @@ def main():
                                                          session[2]), sessions))
 
     problems = []
-    print(f"  {'mode':5} {'corner':6} {'setup WNS':>10} {'TNS':>12} {'hold WNS':>10} {'TNS':>12}  (ps)")
+    print(f"  {'mode':7} {'corner':6} {'setup WNS':>10} {'TNS':>12} {'hold WNS':>10} {'TNS':>12}  (ps)")
     arrivals = {}
     notes = set()
     folders = {}
@@ -364,16 +385,18 @@ def main():
         required = ["parasitics", "pins"] if view else ["parasitics", "ports", "arrival"]
         if mode == "func":
             required += ["pins", "scan_bound"]
+        if mode == "capture":
+            required.append("worst")
         if error is None:
             try:
                 figures, rows = read_session(folder, text, required)
             except (OSError, KeyError, ValueError) as reason:
                 error = f"{reason}, see {os.path.relpath(folder, ROOT)}/sta.log"
         if error is not None:
-            print(f"  {mode:5} {corner:6} {'-':>10}")
+            print(f"  {mode:7} {corner:6} {'-':>10}")
             problems.append(f"{name}: {error}")
             continue
-        print(f"  {mode:5} {corner:6} {figures['setup_wns']:10.1f} {figures['setup_tns']:12.1f} "
+        print(f"  {mode:7} {corner:6} {figures['setup_wns']:10.1f} {figures['setup_tns']:12.1f} "
               f"{figures['hold_wns']:10.1f} {figures['hold_tns']:12.1f}")
         missing, unloaded, *examples = figures["parasitics"].split()
         if int(missing):
@@ -409,6 +432,32 @@ def main():
             if label.startswith("top ") and worst > SKEW_LIMIT_PS:
                 problems.append(f"{name}: {label} bank {worst:.1f} ps from the mean arrival "
                                 f"(at most {SKEW_LIMIT_PS:g})")
+
+    # worst endpoints of capture
+    report = out / "capture_paths.rpt"
+    report.unlink(missing_ok=True)
+    lines = []
+    for corner in CORNERS:
+        name = f"capture/{corner}"
+        if name not in folders:
+            problems.append(f"{name}: no worst paths, the session did not finish")
+            continue
+        try:
+            found = worst_paths(folders[name])
+        except (OSError, KeyError, TypeError, ValueError) as reason:
+            problems.append(f"{name}: worst paths not read, {reason}")
+            continue
+        for check, rows in found.items():
+            slack, start, launch, end, capture = rows[0]
+            print(f"  {name} worst {check}: {slack:+.1f} ps, {start} ({launch}) to {end} ({capture})")
+            lines.append(f"capture {check} at {corner}, the {len(rows)} worst endpoints")
+            lines.append(f"  {'slack (ps)':>10}  {'launch':8} {'capture':8} startpoint -> endpoint")
+            lines += [f"  {slack:10.1f}  {launch:8} {capture:8} {start} -> {end}"
+                      for slack, start, launch, end, capture in rows]
+            lines.append("")
+    if lines:
+        report.write_text("\n".join(lines))
+        print(f"  capture paths in {os.path.relpath(report, ROOT)}")
 
     # scan_en and scan_mode against the shift period
     for corner in CORNERS:

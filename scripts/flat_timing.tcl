@@ -2,6 +2,7 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(FLAT_CORNER)
+set flat_mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set partitions $::env(FLAT_PARTITIONS)
 
@@ -35,8 +36,11 @@ link_design mnd_top
 
 # constraints
 # The tree is built at both levels, so the SDC's port budgets count from
-# the flat mean arrival.
-set ::clock_tree_built 1
+# the flat mean arrival. On the tester the clock pulse and the data are both
+# timed at the pins, so capture reads the level SDC as if before the tree and
+# its budgets count from the clock edge at the pin. The capture SDC then sets
+# every port delay again, which OpenSTA can't do over a reference pin.
+set ::clock_tree_built [expr {$flat_mode ne "capture"}]
 
 # The mean arrival leaves out every block, as sign-off does in openroad, by
 # asking the database for its block masters. sta has no database, and the
@@ -70,21 +74,30 @@ proc ::flat_blocks::database {method} {
 # Read before the SDC, whose port budgets count from the register nearest the
 # mean clock arrival. Without the wires that register was chosen on arrivals
 # that the parasitics then moved by up to 29 ps against the mean.
-read_spef $::env(FLAT_TOP_SPEF)
-if {$view eq ""} {
-  foreach instance $partitions {
-    read_spef -path $instance $::env(FLAT_INK_SPEF)
+# Capture has no reference register and reads them once, after the SDC. Two
+# reads of a partition's SPEF with no timing in between add its wires twice
+# (u_ink0/clknet_0_clk 18.3 fF against the SPEF's 9.2 fF), which put the
+# partitions' registers up to 103 ps late at SS and failed hold by 12.5 ps.
+if {$flat_mode ne "capture"} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  if {$view eq ""} {
+    foreach instance $partitions {
+      read_spef -path $instance $::env(FLAT_INK_SPEF)
+    }
   }
 }
 
 read_sdc $::env(FLAT_SDC)
+if {$flat_mode eq "capture"} {
+  read_sdc $::env(FLAT_CAPTURE_SDC)
+}
 puts "FLAT reference [join [lsort [array names ::clock_arrival::chosen]] { }]"
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # would leave every gated register untimed in shift. The constant is moved
 # from scan_en to the scan flops' SE pins, and the gates' SE pins stay free.
-if {$::env(SIGNOFF_MODE) eq "shift"} {
+if {$flat_mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_enables [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
   set_case_analysis 1 $scan_enables
@@ -138,9 +151,29 @@ report_checks -path_delay min -group_path_count 5 -format end > $out/hold.rpt
 report_checks -path_delay max -digits 2 -fields {slew cap fanout} > $out/setup_path.rpt
 report_checks -path_delay min -digits 2 -fields {slew cap fanout} > $out/hold_path.rpt
 
+# worst endpoints of capture
+if {$flat_mode eq "capture"} {
+  set table [open $out/worst.tsv w]
+  puts $table "check\tslack_ps\tstartpoint\tlaunch_clock\tendpoint\tcapture_clock"
+  set count 0
+  foreach {check side} {setup max hold min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+      set row [list $check [get_property $end slack]]
+      foreach {point point_clock} {startpoint startpoint_clock endpoint endpoint_clock} {
+        set clock [get_property $end $point_clock]
+        lappend row [get_full_name [get_property $end $point]] [expr {$clock eq "" ? "-" : [get_name $clock]}]
+      }
+      puts $table [join $row \t]
+      incr count
+    }
+  }
+  close $table
+  puts "FLAT worst $count"
+}
+
 # partition pins
 source [file dirname [info script]]/flat_pins.tcl
-if {$::env(SIGNOFF_MODE) eq "func"} {
+if {$flat_mode eq "func"} {
   puts "FLAT pins [write_partition_pins $partitions $out/pins.tsv]"
 }
 if {$view ne ""} {
@@ -192,7 +225,7 @@ puts "FLAT arrival [llength $clock_pins] [dict size $banks]"
 # Sign-off holds both constant, so their paths are timed here with the
 # constants lifted, after every other report of the session. Each pin gets
 # its latest arrival from its own port.
-if {$::env(SIGNOFF_MODE) eq "func"} {
+if {$flat_mode eq "func"} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   set test_pins [get_pins -quiet -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]
   foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
