@@ -195,6 +195,44 @@ Circuit compile(const Model& model) {
   for (int i = 0; i < insts; ++i)
     if (model.types[model.insts[i].type].memory) c.memories.push_back(i);
 
+  // non-scan flops, and whether their reset and set are static in a capture
+  c.nonscan_of.assign(insts, -1);
+  auto from_inputs = [&](int start) {
+    if (start < 0) return true;
+    std::vector<int> stack{start};
+    std::vector<char> seen(model.nets.size(), 0);
+    seen[start] = 1;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (c.input_of[net] >= 0) continue;
+      int driver = c.driver[net];
+      if (driver < 0) return false;
+      const Instance& cell = model.insts[model.pin_inst[driver]];
+      const CellType& type = model.types[cell.type];
+      if (type.kind == Kind::Tie0 || type.kind == Kind::Tie1) continue;
+      if (type.kind != Kind::Comb) return false;
+      for (int p = 0; p < type.inputs; ++p) {
+        int in = model.pin_net[cell.first_pin + p];
+        if (in < 0) return false;
+        if (!seen[in]) seen[in] = 1, stack.push_back(in);
+      }
+    }
+    return true;
+  };
+  for (int i = 0; i < insts; ++i) {
+    const Instance& cell = model.insts[i];
+    const CellType& type = model.types[cell.type];
+    if (type.kind != Kind::Flop) continue;
+    c.nonscan_of[i] = static_cast<int>(c.nonscan.size());
+    c.nonscan.push_back(i);
+    c.nonscan_qn.push_back(model.pin_net[cell.first_pin + type.pin("QN")]);
+    bool carry = true;
+    for (int role : {type.reset_n, type.set_n})
+      if (role >= 0) carry = carry && from_inputs(model.pin_net[cell.first_pin + role]);
+    c.nonscan_carry.push_back(carry);
+  }
+
   // regions: the top's own logic and each flattened partition
   c.region_names.push_back("top");
   for (const std::string& name : model.partitions) c.region_names.push_back(name);
@@ -220,6 +258,7 @@ void simulate(const Circuit& c, const Stimulus& stimulus, Frame& frame) {
   frame.high.assign(nets, w_x());
   frame.latch.assign(model.insts.size(), w_x());
   frame.next.assign(c.flops.size(), w_x());
+  frame.nonscan_next.assign(c.nonscan.size(), w_x());
 
   for (size_t p = 0; p < model.inputs.size(); ++p) frame.low[model.inputs[p].net] = stimulus.inputs[p];
   for (int port : c.clock_ports) frame.low[model.inputs[port].net] = w_const(false);
@@ -228,6 +267,9 @@ void simulate(const Circuit& c, const Stimulus& stimulus, Frame& frame) {
     int qn = model.pin_net[inst.first_pin + model.types[inst.type].inputs];
     if (qn >= 0) frame.low[qn] = w_not(stimulus.states[k]);
   }
+  if (!stimulus.nonscan.empty())
+    for (size_t j = 0; j < c.nonscan.size(); ++j)
+      if (c.nonscan_qn[j] >= 0) frame.low[c.nonscan_qn[j]] = w_not(stimulus.nonscan[j]);
 
   for (const auto& [net, value] : stimulus.overrides) frame.low[net] = value;
 
@@ -279,6 +321,17 @@ void simulate(const Circuit& c, const Stimulus& stimulus, Frame& frame) {
     auto low = [&](int p) { return pins[p] >= 0 ? frame.low[pins[p]] : w_x(); };
     frame.next[k] = w_next(low(type.clock), high(pins[type.clock]), low(type.scan_enable), low(type.scan_in),
                            low(type.data), stimulus.states[k]);
+  }
+
+  for (size_t j = 0; j < c.nonscan.size(); ++j) {
+    if (!c.nonscan_carry[j]) continue;
+    const Instance& inst = model.insts[c.nonscan[j]];
+    const CellType& type = model.types[inst.type];
+    const int* pins = &model.pin_net[inst.first_pin];
+    auto low = [&](int p) { return p < 0 ? w_const(true) : pins[p] >= 0 ? frame.low[pins[p]] : w_x(); };
+    Word3 state = stimulus.nonscan.empty() ? w_x() : stimulus.nonscan[j];
+    frame.nonscan_next[j] = w_flop_next(low(type.clock), high(pins[type.clock]), low(type.data), low(type.reset_n),
+                                        low(type.set_n), state);
   }
 }
 
@@ -336,6 +389,7 @@ void simulate_sequence(const Circuit& c, const Stimulus& stimulus, std::vector<F
   Stimulus step = stimulus;
   for (int f = 0; f < count; ++f) {
     if (f > 0) step.states = frames[f - 1].next;
+    if (f > 0) step.nonscan = frames[f - 1].nonscan_next;
     step.overrides.clear();
     if (f == 2) step.overrides = memory_outputs(c, frames[0], frames[1]);
     simulate(c, step, frames[f]);

@@ -45,6 +45,13 @@ inline Word3 w_next(Word3 clock_low, Word3 clock_high, Word3 scan_enable, Word3 
           (rise & captured.zero) | (hold & state.zero) | (captured.zero & state.zero)};
 }
 
+// A non-scan flop's next state: reset low gives 0, set low gives 1, and
+// otherwise D on a rising clock.
+inline Word3 w_flop_next(Word3 clock_low, Word3 clock_high, Word3 data, Word3 reset_n, Word3 set_n, Word3 state) {
+  Word3 next = w_next(clock_low, clock_high, w_const(false), w_x(), data, state);
+  return {reset_n.one & (set_n.zero | next.one), set_n.one & (reset_n.zero | next.zero)};
+}
+
 enum class Source { None, Input, Flop, Unknown, Constant0, Constant1 };
 
 struct Circuit {
@@ -82,6 +89,14 @@ struct Circuit {
 
   std::vector<int> memories;               // memory macros
 
+  // Flops off the chains. Their state runs from frame to frame of a capture
+  // (unknown in the first) where their reset and set come from inputs only,
+  // so that the inputs held over the capture hold those pins too.
+  std::vector<int> nonscan;                // instances
+  std::vector<int> nonscan_of;             // per instance, or -1
+  std::vector<int> nonscan_qn;             // output net, or -1
+  std::vector<char> nonscan_carry;
+
   int region_count = 1;                    // 0 is the top's own logic
   std::vector<int> inst_region;
   std::vector<std::string> region_names;
@@ -95,6 +110,7 @@ struct Stimulus {
   std::vector<Word3> states;   // per scan flop
   std::vector<char> pulse;     // per model clock
   std::vector<std::pair<int, Word3>> overrides;  // memory read data, by net
+  std::vector<Word3> nonscan;  // per non-scan flop, all unknown when empty
 };
 
 struct Frame {
@@ -102,6 +118,7 @@ struct Frame {
   std::vector<Word3> high;     // clock nets in the pulse
   std::vector<Word3> latch;    // per instance, clock gates only
   std::vector<Word3> next;     // per scan flop
+  std::vector<Word3> nonscan_next;  // per non-scan flop
 };
 
 // An injected stuck-at for the parallel-fault simulation of shift: net

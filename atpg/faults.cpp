@@ -1,6 +1,8 @@
 #include "faults.hpp"
 
 #include <algorithm>
+#include <cstdio>
+#include <cstdlib>
 #include <functional>
 #include <map>
 #include <numeric>
@@ -132,6 +134,9 @@ FaultSimulator::FaultSimulator(const Circuit& c) : c_(c), m_(*c.model) {
   macro_mark_.assign(insts, 0);
   faulty_state_.resize(c.flops.size());
   state_mark_.assign(c.flops.size(), 0);
+  nonscan_mark_.assign(c.nonscan.size(), 0);
+  nonscan_state_mark_.assign(c.nonscan.size(), 0);
+  nonscan_state_.resize(c.nonscan.size());
 }
 
 Word3 FaultSimulator::low(const Frame& good, int net) const {
@@ -166,10 +171,12 @@ uint64_t FaultSimulator::detect(const std::vector<Frame>& goods, const std::vect
   const Word3 stuck = w_const(value);
   const bool output_fault = local >= fault_type.inputs;
   if (output_fault && m_.pin_net[pin] < 0) return 0;
-  if (!output_fault && c_.position[inst_id] < 0 && c_.flop_of[inst_id] < 0 && !(fault_type.memory && frames == 3))
+  if (!output_fault && c_.position[inst_id] < 0 && c_.flop_of[inst_id] < 0 && !(fault_type.memory && frames == 3) &&
+      !(c_.nonscan_of[inst_id] >= 0 && frames > 1))
     return 0;
 
   differ_.clear();
+  nonscan_differ_.clear();
   std::vector<MacroPins> written[2];
   std::vector<int> written_macros[2];
   uint64_t seen = 0;
@@ -183,6 +190,7 @@ uint64_t FaultSimulator::detect(const std::vector<Frame>& goods, const std::vect
     flops_.clear();
     outputs_.clear();
     touched_.clear();
+    nonscan_touched_.clear();
     site_net_ = output_fault ? m_.pin_net[pin] : -1;
 
     auto push = [&](std::vector<int>& heap, std::vector<uint32_t>& queued, int inst) {
@@ -199,6 +207,9 @@ uint64_t FaultSimulator::detect(const std::vector<Frame>& goods, const std::vect
       } else if (k < 0 && m_.types[m_.insts[inst].type].memory && macro_mark_[inst] != stamp_) {
         macro_mark_[inst] = stamp_;
         touched_.push_back(inst);
+      } else if (k < 0 && c_.nonscan_of[inst] >= 0 && nonscan_mark_[c_.nonscan_of[inst]] != stamp_) {
+        nonscan_mark_[c_.nonscan_of[inst]] = stamp_;
+        nonscan_touched_.push_back(c_.nonscan_of[inst]);
       }
     };
     auto low_changed = [&](int net) {
@@ -254,6 +265,13 @@ uint64_t FaultSimulator::detect(const std::vector<Frame>& goods, const std::vect
       if (flop_mark_[k] != stamp_) {
         flop_mark_[k] = stamp_;
         flops_.push_back(k);
+      }
+    }
+    for (const auto& [j, state] : nonscan_differ_) {
+      set_source(c_.nonscan_qn[j], w_not(state));
+      if (nonscan_mark_[j] != stamp_) {
+        nonscan_mark_[j] = stamp_;
+        nonscan_touched_.push_back(j);
       }
     }
     // read data of the memories that the fault reached
@@ -387,9 +405,35 @@ uint64_t FaultSimulator::detect(const std::vector<Frame>& goods, const std::vect
       if (f == frames - 1) seen |= w_differ(next, good.next[k]);
       if (next != good.next[k]) next_differ_.push_back({k, next});
     }
+    for (const auto& [j, state] : nonscan_differ_) {
+      nonscan_state_[j] = state;
+      nonscan_state_mark_[j] = state_stamp_;
+    }
+    next_nonscan_differ_.clear();
+    if (f < frames - 1)
+      for (int j : nonscan_touched_) {
+        if (!c_.nonscan_carry[j]) continue;
+        const Instance& cell = m_.insts[c_.nonscan[j]];
+        const CellType& type = m_.types[cell.type];
+        const int* pins = &m_.pin_net[cell.first_pin];
+        auto pin_low = [&](int role) {
+          if (role < 0) return w_const(true);
+          if (c_.nonscan[j] == inst_id && !output_fault && local == role) return stuck;
+          return low(good, pins[role]);
+        };
+        Word3 clock_high = c_.nonscan[j] == inst_id && !output_fault && local == type.clock
+                               ? stuck : high(good, pins[type.clock]);
+        Word3 state = nonscan_state_mark_[j] == state_stamp_ ? nonscan_state_[j]
+                      : stimulus.nonscan.empty()              ? w_x()
+                                                              : stimulus.nonscan[j];
+        Word3 next = w_flop_next(pin_low(type.clock), clock_high, pin_low(type.data), pin_low(type.reset_n),
+                                 pin_low(type.set_n), state);
+        if (next != good.nonscan_next[j]) next_nonscan_differ_.push_back({j, next});
+      }
     if (f == 0)
       for (int net : outputs_) seen |= w_differ(low_[net], good.low[net]);
     differ_.swap(next_differ_);
+    nonscan_differ_.swap(next_nonscan_differ_);
   }
   return seen;
 }
@@ -455,7 +499,59 @@ ShiftSimulator::ShiftSimulator(const Circuit& c) : c_(c), m_(*c.model) {
 }
 
 uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
-                             const std::vector<std::vector<int8_t>>& expected) {
+                             const std::vector<std::vector<int8_t>>& expected, std::vector<int8_t>* record) {
+  return simulate(faults, scan_in, expected, record, nullptr, nullptr, false);
+}
+
+uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
+                             const std::vector<std::vector<int8_t>>& expected, const std::vector<int8_t>& good,
+                             const std::vector<int>& split, bool split_value) {
+  return simulate(faults, scan_in, expected, nullptr, &good, &split, split_value);
+}
+
+int ShiftSimulator::split_flop(int fault, int* reached) const {
+  const int pin = fault_pin(fault);
+  const int inst = m_.pin_inst[pin];
+  const CellType& type = m_.types[m_.insts[inst].type];
+  std::vector<int> stack;
+  std::vector<char> seen_net(m_.nets.size(), 0), seen_inst(m_.insts.size(), 0);
+  int best = -1;
+  *reached = 0;
+  auto enter = [&](int cell) {
+    if (seen_inst[cell]) return;
+    seen_inst[cell] = 1;
+    int k = c_.flop_of[cell];
+    if (k >= 0) {
+      ++*reached;
+      const Link& link = m_.links[k];
+      if (best < 0 || link.position > m_.links[best].position) best = k;
+      return;
+    }
+    if (!base_mark_[cell]) return;
+    const Instance& item = m_.insts[cell];
+    const CellType& item_type = m_.types[item.type];
+    for (int o = item_type.inputs; o < static_cast<int>(item_type.pins.size()); ++o) {
+      int net = m_.pin_net[item.first_pin + o];
+      if (net >= 0 && !seen_net[net]) seen_net[net] = 1, stack.push_back(net);
+    }
+  };
+  if (pin - m_.insts[inst].first_pin < type.inputs) {
+    enter(inst);
+  } else if (m_.pin_net[pin] >= 0) {
+    seen_net[m_.pin_net[pin]] = 1;
+    stack.push_back(m_.pin_net[pin]);
+  }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    for (int load : c_.loads[net]) enter(m_.pin_inst[load]);
+  }
+  return best;
+}
+
+uint64_t ShiftSimulator::simulate(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
+                                  const std::vector<std::vector<int8_t>>& expected, std::vector<int8_t>* record,
+                                  const std::vector<int8_t>* good, const std::vector<int>* split, bool split_value) {
   const size_t nets = m_.nets.size();
   const size_t insts = m_.insts.size();
   // with no fault, every lane is the fault-free machine
@@ -501,8 +597,9 @@ uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<s
   // Where a fault can turn a scan enable off, the data and enable cones of
   // the flops and gates that it reaches are simulated as well.
   std::vector<int> cells = base_;
+  std::vector<char> marks(insts, 0);
   if (enable_fault) {
-    std::vector<char> marks(insts, 0), reached(nets, 0);
+    std::vector<char> reached(nets, 0);
     std::vector<int> stack, cones;
     for (int pin : enable_sites) {
       int inst = m_.pin_inst[pin];
@@ -578,6 +675,88 @@ uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<s
       if (base_mark_[inst] || extra[inst]) cells.push_back(inst);
   }
 
+  // From a record, only the cells that the faults reach and the cells that
+  // feed them are simulated, and every other scan flop takes its recorded state.
+  const size_t flop_count = c_.flops.size();
+  std::vector<int> sim_flops, boundary;
+  if (good) {
+    std::vector<char> relevant(insts, 0), in_f(insts, 0), net_f(nets, 0), flop_f(flop_count, 0);
+    for (int i : cells) relevant[i] = 1;
+    std::vector<int> stack;
+    auto reach_net = [&](int net) {
+      if (net >= 0 && !net_f[net]) net_f[net] = 1, stack.push_back(net);
+    };
+    auto enter = [&](int inst) {
+      if (in_f[inst]) return;
+      int k = c_.flop_of[inst];
+      if (k < 0 && !relevant[inst]) return;
+      in_f[inst] = 1;
+      if (k >= 0) flop_f[k] = 1;
+      const Instance& cell = m_.insts[inst];
+      const CellType& type = m_.types[cell.type];
+      for (int o = type.inputs; o < static_cast<int>(type.pins.size()); ++o) reach_net(m_.pin_net[cell.first_pin + o]);
+    };
+    for (int fault : faults) {
+      int pin = fault_pin(fault);
+      int inst = m_.pin_inst[pin];
+      if (pin - m_.insts[inst].first_pin >= m_.types[m_.insts[inst].type].inputs)
+        reach_net(m_.pin_net[pin]);
+      else
+        enter(inst);
+    }
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      for (int load : c_.loads[net]) enter(m_.pin_inst[load]);
+    }
+
+    // fan-in of the reached cells, down to flops and inputs
+    std::vector<char> in_s(insts, 0), seen(nets, 0), boundary_mark(flop_count, 0);
+    auto feed = [&](int net) {
+      if (net >= 0 && !seen[net]) seen[net] = 1, stack.push_back(net);
+    };
+    for (size_t i = 0; i < insts; ++i) {
+      if (!in_f[i]) continue;
+      const Instance& cell = m_.insts[i];
+      const CellType& type = m_.types[cell.type];
+      int k = c_.flop_of[i];
+      if (k < 0) {
+        in_s[i] = 1;
+        for (int p = 0; p < type.inputs; ++p) feed(m_.pin_net[cell.first_pin + p]);
+      } else {
+        for (int p : {type.clock, type.scan_enable, type.scan_in}) feed(m_.pin_net[cell.first_pin + p]);
+        if (marks[i]) feed(m_.pin_net[cell.first_pin + type.data]);
+      }
+    }
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      int driver = c_.driver[net];
+      if (driver < 0) continue;
+      int inst = m_.pin_inst[driver];
+      int k = c_.flop_of[inst];
+      if (k >= 0) {
+        if (!flop_f[k]) boundary_mark[k] = 1;
+        continue;
+      }
+      if (!relevant[inst] || in_s[inst]) continue;
+      in_s[inst] = 1;
+      const Instance& cell = m_.insts[inst];
+      const CellType& type = m_.types[cell.type];
+      for (int p = 0; p < type.inputs; ++p) feed(m_.pin_net[cell.first_pin + p]);
+    }
+    std::vector<int> kept;
+    for (int i : cells)
+      if (in_s[i]) kept.push_back(i);
+    cells.swap(kept);
+    for (size_t k = 0; k < flop_count; ++k) {
+      if (flop_f[k]) sim_flops.push_back(static_cast<int>(k));
+      if (boundary_mark[k]) boundary.push_back(static_cast<int>(k));
+    }
+  } else {
+    for (size_t k = 0; k < flop_count; ++k) sim_flops.push_back(static_cast<int>(k));
+  }
+
   auto force_net = [&](int net, Word3 value) {
     if (net >= 0 && net_slot[net] >= 0)
       for (const Injection& injection : net_list[net_slot[net]]) value = w_force(value, injection.mask, injection.value);
@@ -586,6 +765,11 @@ uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<s
 
   std::vector<Word3> low(nets, w_x()), high(nets, w_x()), latch(insts, w_x());
   std::vector<Word3> state(c_.flops.size(), w_x());
+  if (split)
+    for (size_t b = 0; b < faults.size(); ++b) {
+      int k = (*split)[b];
+      if (k >= 0) state[k] = w_force(state[k], 1ull << b, split_value);
+    }
   // sources that do not change: every free input low, resets inactive, the
   // test constants, shift enable high
   std::vector<Word3> inputs(m_.inputs.size(), w_const(false));
@@ -617,7 +801,18 @@ uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<s
       int net = m_.inputs[p].net;
       low[net] = force_net(net, c_.input_role[p] == Circuit::Role::Clock ? w_const(false) : inputs[p]);
     }
-    for (size_t k = 0; k < c_.flops.size(); ++k) {
+    if (record)
+      for (size_t k = 0; k < flop_count; ++k)
+        record->push_back(state[k].one & 1 ? 1 : state[k].zero & 1 ? 0 : -1);
+    if (good) {
+      const int8_t* before = good->data() + cycle * flop_count;
+      for (int k : boundary) {
+        const Instance& cell = m_.insts[c_.flops[k]];
+        int qn = m_.pin_net[cell.first_pin + m_.types[cell.type].inputs];
+        if (qn >= 0) low[qn] = force_net(qn, before[k] < 0 ? w_x() : w_const(before[k] == 0));
+      }
+    }
+    for (int k : sim_flops) {
       const Instance& cell = m_.insts[c_.flops[k]];
       int qn = m_.pin_net[cell.first_pin + m_.types[cell.type].inputs];
       if (qn >= 0) low[qn] = force_net(qn, w_not(state[k]));
@@ -679,7 +874,7 @@ uint64_t ShiftSimulator::run(const std::vector<int>& faults, const std::vector<s
       }
     }
 
-    for (size_t k = 0; k < c_.flops.size(); ++k) {
+    for (int k : sim_flops) {
       const Instance& cell = m_.insts[c_.flops[k]];
       const CellType& type = m_.types[cell.type];
       const int* pins = &m_.pin_net[cell.first_pin];

@@ -55,6 +55,10 @@ class FaultSimulator {
   std::vector<Word3> faulty_state_;
   std::vector<uint32_t> state_mark_;
   uint32_t state_stamp_ = 0;
+  std::vector<uint32_t> nonscan_mark_, nonscan_state_mark_;
+  std::vector<int> nonscan_touched_;
+  std::vector<std::pair<int, Word3>> nonscan_differ_, next_nonscan_differ_;
+  std::vector<Word3> nonscan_state_;
 };
 
 // Parallel-fault simulation of shift cycles: each bit of a word is one faulty machine.
@@ -66,13 +70,28 @@ class ShiftSimulator {
  public:
   explicit ShiftSimulator(const Circuit& circuit);
   // scan_in bits per cycle and chain, and the unload strobes to compare:
-  // expected[cycle][chain] is 0, 1 or -1 (not compared).
+  // expected[cycle][chain] is 0, 1 or -1 (not compared). Without a record
+  // every cell that shift reads is simulated, and the fault-free states
+  // before each cycle can be kept in record.
   uint64_t run(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
-               const std::vector<std::vector<int8_t>>& expected);
+               const std::vector<std::vector<int8_t>>& expected, std::vector<int8_t>* record = nullptr);
+  // The same from a fault-free record: only the cells that the faults reach,
+  // and the cells that feed those, are simulated. A fault's split flop, where
+  // one is given, starts at split_value in its lane instead of unknown.
+  uint64_t run(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
+               const std::vector<std::vector<int8_t>>& expected, const std::vector<int8_t>& good,
+               const std::vector<int>& split, bool split_value);
+  // the scan flop that a fault reaches through shift cells, latest in its
+  // chain, or -1, and how many scan flops it reaches
+  int split_flop(int fault, int* reached) const;
   // the cells that shift reads, without any fault
   const std::vector<int>& base_cells() const { return base_; }
 
  private:
+  uint64_t simulate(const std::vector<int>& faults, const std::vector<std::vector<int8_t>>& scan_in,
+                    const std::vector<std::vector<int8_t>>& expected, std::vector<int8_t>* record,
+                    const std::vector<int8_t>* good, const std::vector<int>* split, bool split_value);
+
   const Circuit& c_;
   const Model& m_;
   std::vector<char> base_mark_;

@@ -13,6 +13,7 @@
 #include <stdexcept>
 #include <string>
 #include <thread>
+#include <tuple>
 #include <vector>
 
 #include "circuit.hpp"
@@ -37,6 +38,7 @@ struct Settings {
   int exact_depth = 8;
   int batch = 16;
   bool every_fault = false;
+  bool chain_only = false;
 };
 
 struct Pattern {
@@ -109,6 +111,7 @@ class Engine {
 
   void random_phase();
   void deterministic_phase();
+  void sequential_phase();
   void chain_phase();
   void compact();
   void write(const std::string& folder, double seconds);
@@ -132,7 +135,7 @@ class Engine {
   std::vector<Pattern> patterns_;
   int random_kept_ = 0;
   long sat_calls_ = 0, sat_sat_ = 0, sat_unsat_ = 0, sat_unknown_ = 0, unverified_ = 0, contradictions_ = 0, shift_open_ = 0, compacted_from_ = 0;
-  double random_seconds_ = 0, deterministic_seconds_ = 0, chain_seconds_ = 0;
+  double random_seconds_ = 0, deterministic_seconds_ = 0, chain_seconds_ = 0, sequential_seconds_ = 0;
   int random_blocks_run_ = 0;
 };
 
@@ -169,7 +172,10 @@ std::vector<char> Engine::credit(const std::vector<const Pattern*>& block, int f
   std::vector<Frame> goods;
   simulate_sequence(c_, stim, goods, frames);
   std::vector<Stimulus> stims(frames, stim);
-  for (int f = 1; f < frames; ++f) stims[f].states = goods[f - 1].next;
+  for (int f = 1; f < frames; ++f) {
+    stims[f].states = goods[f - 1].next;
+    stims[f].nonscan = goods[f - 1].nonscan_next;
+  }
   const uint64_t used = block.size() >= 64 ? kAll : ((1ull << block.size()) - 1);
   std::vector<int> open;
   for (size_t i = 0; i < status_.size(); ++i)
@@ -228,6 +234,52 @@ void Engine::random_phase() {
   }
   random_kept_ = static_cast<int>(patterns_.size());
   random_seconds_ = seconds_since(start);
+}
+
+// Random patterns of three pulses on each clock, for the logic that only a
+// non-scan flop (a synchroniser) controls: its state is known from the second
+// pulse on, which the generator, holding such flops unknown, cannot use.
+void Engine::sequential_phase() {
+  bool carried = false;
+  for (char carry : c_.nonscan_carry) carried |= carry != 0;
+  if (!carried) return;
+  auto start = std::chrono::steady_clock::now();
+  std::mt19937_64 random(s_.seed + 1);
+  int quiet = 0;
+  const int blocks = static_cast<int>(c_.clock_ports.size()) * 8;
+  for (int b = 0; b < blocks && quiet < 2 * static_cast<int>(c_.clock_ports.size()); ++b) {
+    std::vector<Pattern> block(64);
+    int clock = b % static_cast<int>(c_.clock_ports.size());
+    for (Pattern& pattern : block) {
+      pattern.clock = clock;
+      pattern.captures = 3;
+      pattern.random = true;
+      pattern.inputs.assign(m_.inputs.size(), 0);
+      for (size_t f = 0; f < c_.free_inputs.size(); ++f)
+        pattern.inputs[c_.free_inputs[f]] = c_.reset_inactive[f] >= 0 ? c_.reset_inactive[f] : (random() & 1);
+      pattern.states.resize(c_.flops.size());
+      for (auto& bit : pattern.states) bit = random() & 1;
+    }
+    std::vector<const Pattern*> pointers;
+    for (const Pattern& pattern : block) pointers.push_back(&pattern);
+    long before = std::count(status_.begin(), status_.end(), FaultClass::DS);
+    const int base = static_cast<int>(patterns_.size());
+    std::vector<char> useful = credit(pointers, 1 << 30);
+    long found = std::count(status_.begin(), status_.end(), FaultClass::DS) - before;
+    std::vector<int> index(64, -1);
+    for (int bit = 0; bit < 64; ++bit)
+      if (useful[bit]) {
+        index[bit] = static_cast<int>(patterns_.size());
+        patterns_.push_back(block[bit]);
+      }
+    for (size_t i = 0; i < first_.size(); ++i)
+      if (first_[i] >= (1 << 30)) first_[i] = index[first_[i] - (1 << 30)];
+    quiet = found < s_.random_stop ? quiet + 1 : 0;
+    std::printf("  sequential block %d (%s, three pulses): %ld detected, %d patterns kept\n", b,
+                m_.clocks[clock].c_str(), found, static_cast<int>(patterns_.size()) - base);
+    std::fflush(stdout);
+  }
+  sequential_seconds_ = seconds_since(start);
 }
 
 void Engine::deterministic_phase() {
@@ -563,7 +615,8 @@ void Engine::chain_phase() {
 
   // the fault-free machine must give exactly the expected unload
   ShiftSimulator shift(c_);
-  if (shift.run({}, scan_in, expected))
+  std::vector<int8_t> good;
+  if (shift.run({}, scan_in, expected, &good))
     throw std::runtime_error("the fault-free chain test does not unload what it loaded");
 
   // candidates: faults not detected by a scan pattern, on cells that shift reads
@@ -588,25 +641,60 @@ void Engine::chain_phase() {
   std::printf("  chain test: %zu candidate faults, %d shift cycles\n", candidates.size(), 2 * length);
   std::fflush(stdout);
 
-  const size_t groups = (candidates.size() + 63) / 64;
-  std::vector<uint64_t> seen(groups, 0);
+  // Faults are grouped by the flop that they reach first in chain order, so
+  // that a group's faults share most of the cells that they upset.
+  // Faults on the scan enable and clock trees, which reach many flops, are
+  // kept in groups of their own.
+  std::vector<int> split_of(status_.size(), -1), reach_of(status_.size(), 0);
   std::vector<ShiftSimulator> simulators;
   for (int t = 0; t < s_.threads; ++t) simulators.emplace_back(c_);
-  parallel(s_.threads, groups, [&](int thread, size_t begin, size_t end) {
-    for (size_t g = begin; g < end; ++g) {
-      std::vector<int> faults;
-      for (size_t i = g * 64; i < std::min(candidates.size(), (g + 1) * 64); ++i)
-        faults.push_back(f_.collapsed[candidates[i]]);
-      seen[g] = simulators[thread].run(faults, scan_in, expected);
-    }
+  parallel(s_.threads, candidates.size(), [&](int thread, size_t begin, size_t end) {
+    for (size_t i = begin; i < end; ++i)
+      split_of[candidates[i]] = simulators[thread].split_flop(f_.collapsed[candidates[i]], &reach_of[candidates[i]]);
   });
+  auto key = [&](int i) {
+    int k = split_of[i];
+    int wide = reach_of[i] > 8;
+    return k < 0 ? std::make_tuple(2, 0, 0) : std::make_tuple(wide, c_.flop_chain[k], m_.links[k].position);
+  };
+  std::stable_sort(candidates.begin(), candidates.end(), [&](int a, int b) { return key(a) < key(b); });
+
+  // Each group runs with every flop unknown at the start, and the faults left
+  // run again twice with their split flop starting at 0 and at 1. A fault
+  // that both runs detect is detected whatever that flop held, which finds the
+  // flops that a fault stops and whose unknown value then fills the unload.
   long found = 0;
-  for (size_t i = 0; i < candidates.size(); ++i)
-    if ((seen[i / 64] >> (i % 64)) & 1) {
-      status_[candidates[i]] = FaultClass::DC;
-      first_[candidates[i]] = -2;
-      ++found;
+  std::vector<int> open = candidates;
+  for (int pass = 0; pass < 2 && !open.empty(); ++pass) {
+    const size_t groups = (open.size() + 63) / 64;
+    std::vector<uint64_t> seen(groups, 0);
+    parallel_items(s_.threads, groups, [&](int thread, size_t g) {
+      std::vector<int> faults, split;
+      for (size_t i = g * 64; i < std::min(open.size(), (g + 1) * 64); ++i) {
+        faults.push_back(f_.collapsed[open[i]]);
+        split.push_back(pass == 0 ? -1 : split_of[open[i]]);
+      }
+      uint64_t hit = simulators[thread].run(faults, scan_in, expected, good, split, false);
+      if (pass == 1) hit &= simulators[thread].run(faults, scan_in, expected, good, split, true);
+      seen[g] = hit;
+    });
+    std::vector<int> left;
+    long pass_found = 0;
+    for (size_t i = 0; i < open.size(); ++i) {
+      if ((seen[i / 64] >> (i % 64)) & 1) {
+        status_[open[i]] = FaultClass::DC;
+        first_[open[i]] = -2;
+        ++pass_found;
+      } else if (pass == 0 && split_of[open[i]] >= 0) {
+        left.push_back(open[i]);
+      }
     }
+    std::printf("  chain test: %ld detected %s, %.0f s\n", pass_found,
+                pass == 0 ? "from unknown flops" : "with the split flop at 0 and at 1", seconds_since(start));
+    std::fflush(stdout);
+    found += pass_found;
+    open.swap(left);
+  }
   // A proof covers the capture cycle alone, so a fault that can upset the
   // shift and that the chain test missed is not claimed untestable.
   std::vector<char> candidate(status_.size(), 0);
@@ -778,20 +866,22 @@ void Engine::write(const std::string& folder, double seconds) {
   out << "  },\n";
   long clock_patterns[4] = {0, 0, 0, 0};
   for (const Pattern& pattern : patterns_) ++clock_patterns[pattern.clock];
-  long random_patterns = 0;
+  long random_patterns = 0, sequential_patterns = 0;
   for (const Pattern& pattern : patterns_) random_patterns += pattern.random;
+  for (const Pattern& pattern : patterns_) sequential_patterns += pattern.random && pattern.captures == 3;
   out << "  \"patterns\": {\"chain\": 1, \"scan\": " << scan_patterns << ", \"random\": " << random_patterns
       << ", \"deterministic\": " << scan_patterns - random_patterns << ", \"three_captures\": " << memory_patterns
-      << ", \"before_compaction\": " << compacted_from_;
+      << ", \"random_three_captures\": " << sequential_patterns << ", \"before_compaction\": " << compacted_from_;
   for (size_t k = 0; k < m_.clocks.size(); ++k) out << ", \"capture_" << m_.clocks[k] << "\": " << clock_patterns[k];
   out << "},\n";
-  char text[400];
+  char text[512];
   std::snprintf(text, sizeof text,
                 "  \"test_cycles\": %ld, \"test_time_ms\": %.4f,\n  \"sat\": {\"calls\": %ld, \"sat\": %ld, "
                 "\"unsat\": %ld, \"unknown\": %ld, \"unverified\": %ld, \"contradicted\": %ld, \"shift_only\": %ld},\n  \"random_blocks\": %d,\n"
-                "  \"seconds\": {\"random\": %.1f, \"deterministic\": %.1f, \"chain\": %.1f, \"all\": %.1f}\n}\n",
+                "  \"seconds\": {\"random\": %.1f, \"deterministic\": %.1f, \"sequential\": %.1f, \"chain\": %.1f, "
+                "\"all\": %.1f}\n}\n",
                 cycles, cycles * 10e-6, sat_calls_, sat_sat_, sat_unsat_, sat_unknown_, unverified_, contradictions_, shift_open_,
-                random_blocks_run_, random_seconds_, deterministic_seconds_, chain_seconds_, seconds);
+                random_blocks_run_, random_seconds_, deterministic_seconds_, sequential_seconds_, chain_seconds_, seconds);
   out << text;
 }
 
@@ -821,6 +911,7 @@ int main(int argc, char** argv) {
       else if (arg == "--batch") settings.batch = std::stoi(value());
       else if (arg == "--random-stop") settings.random_stop = std::stoi(value());
       else if (arg == "--every-fault") settings.every_fault = true;
+      else if (arg == "--chain-only") settings.chain_only = true;
       else if (arg == "--memory-conflicts") settings.memory_conflicts = std::stol(value());
       else if (arg == "--memory-clauses") settings.memory_clauses = std::stol(value());
       else if (arg == "--exact-depth") settings.exact_depth = std::stoi(value());
@@ -848,9 +939,12 @@ int main(int argc, char** argv) {
     std::printf("  faults: %ld on cell pins, %zu after collapsing\n", faults.uncollapsed, faults.collapsed.size());
     std::fflush(stdout);
     Engine engine(model, circuit, faults, settings);
-    engine.random_phase();
-    engine.deterministic_phase();
-    engine.compact();
+    if (!settings.chain_only) {
+      engine.random_phase();
+      engine.deterministic_phase();
+      engine.sequential_phase();
+      engine.compact();
+    }
     engine.chain_phase();
     engine.write(settings.out, seconds_since(start));
     std::printf("mnd_atpg: done in %.0f s, report in %s/report.json\n", seconds_since(start), settings.out.c_str());

@@ -508,6 +508,10 @@ test the reset paths. ``scan_in`` is held low in capture.
 Most patterns capture once. A pattern for the logic around an SRAM captures
 three times on ``clk``: the first pulse writes a word, the second reads the
 same address, and the third captures the read data in the flops that take it.
+Random patterns of three pulses on either clock reach the logic behind the
+register port's synchronisers, whose flops are off the chains: the first
+pulse loads them, the second passes the value on, and the third captures
+what they enable.
 Nothing else is known of an SRAM's contents in test, because the macros are
 clocked during shift with whatever the chains hold. The arrays themselves are
 not tested by scan.

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -30,8 +31,9 @@ load/unload  scan_en 1, clk and reg_clk pulse in every cycle, one cycle a bit of
              shorter chains are padded at the scan_in end; rst_n and reg_rst_n held 1
 capture      scan_en 0, scan_in held 0, the pattern's inputs applied in the first capture cycle and held,
              the outputs strobed in the first capture cycle, one pulse a cycle of the pattern's capture
-             clock (clk or reg_clk, never both); one capture cycle, or three on clk for the SRAM patterns
-             (write, read of the same address, capture of the read data)
+             clock (clk or reg_clk, never both); one capture cycle, or three: on clk for the SRAM patterns
+             (write, read of the same address, capture of the read data), and on either clock for the
+             random patterns through the synchronisers
 chain test   pattern 0: 0011 repeated along every chain, unloaded with no capture
 unload       overlaps the next pattern's load; the last pattern is followed by one more unload
 """
@@ -77,7 +79,7 @@ def build_engine(out):
     return binary
 
 
-def level(name, design, partition, engine, out, args):
+def patterns(name, design, partition, engine, out, args):
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     print(f"atpg: {name}")
@@ -87,7 +89,11 @@ def level(name, design, partition, engine, out, args):
     run(command, folder / "model.log", 1800)
     run([engine, "--model", folder / "model.txt", "--out", folder, "--threads", args.threads,
          "--seed", args.seed], folder / "engine.log", args.timeout)
-    report = json.loads((folder / "report.json").read_text())
+    return json.loads((folder / "report.json").read_text())
+
+
+def check(name, design, partition, out, args, report):
+    folder = out / name
     run(["python3", ROOT / "scripts/atpg_stil.py", folder / "model.txt", folder / "patterns.txt",
          "--out", folder / f"{name}.stil"], folder / "stil.log", 1800)
     if not args.no_serial:
@@ -96,7 +102,6 @@ def level(name, design, partition, engine, out, args):
         if partition:
             command += ["--partition", partition]
         report["serial"] = run(command, folder / "serial.log", args.timeout, required=False)
-    return report
 
 
 def figures_row(label, counts):
@@ -125,13 +130,30 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     engine = build_engine(args.out)
     reports = {}
+    designs = {"mnd_ink": (args.ink, None), "mnd_top": (args.top, args.ink)}
+    # Each level's STIL and serial simulation run beside the next level's
+    # pattern generation.
+    checks = []
+    outcomes = {}
+
+    def checked(name):
+        try:
+            check(name, *designs[name], args.out, args, reports[name])
+            outcomes[name] = None
+        except SystemExit:
+            outcomes[name] = f"{name}: STIL or serial simulation stopped, see above"
+
     for name in args.levels.split(","):
-        if name == "mnd_ink":
-            reports[name] = level(name, args.ink, None, engine, args.out, args)
-        elif name == "mnd_top":
-            reports[name] = level(name, args.top, args.ink, engine, args.out, args)
-        else:
+        if name not in designs:
             fail(f"unknown level {name}")
+        reports[name] = patterns(name, *designs[name], engine, args.out, args)
+        checks.append(threading.Thread(target=checked, args=(name,)))
+        checks[-1].start()
+    for thread in checks:
+        thread.join()
+    for name in reports:
+        if outcomes.get(name, "did not finish"):
+            fail(outcomes.get(name) or f"{name}: STIL or serial simulation did not finish")
 
     # coverage table
     header = ["logic", "faults"] + list(CLASSES) + ["FC %", "TC %"]

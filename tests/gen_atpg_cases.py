@@ -21,6 +21,7 @@ func XOR2 Y A B XOR
 type MUX2 comb in A B S out Y
 func MUX2 Y A S NOT AND B S AND OR
 type SDFH scanflop in CLK D SE SI out QN
+type RDFF flop in CLK D RESETN out QN
 type ICG clockgate in CLK ENA SE out GCLK
 type BOX macro in A out Z
 type RAM macro in clk ce_in we_in addr_in[0] wd_in[0] wd_in[1] wd_in[2] out rd_out[0] rd_out[1] rd_out[2]
@@ -170,9 +171,49 @@ def memory():
     return m, expected, []
 
 
+def sequential():
+    # A data register that loads only while a two-flop synchroniser, off the
+    # chain, passes a scanned request: its data is seen from the third pulse,
+    # once the synchroniser holds what the request gave it.
+    m = Model("sequential")
+    m.cell("SDFH", "request", CLK="clk", D="request_d", SE="scan_en", SI="si", QN="request_q")
+    m.cell("INV", "request_hold", A="request_q", Y="request_d")
+    m.cell("RDFF", "meta", CLK="clk", D="request_q", RESETN="rst_n", QN="meta_q")
+    m.cell("RDFF", "sync", CLK="clk", D="meta_q", RESETN="rst_n", QN="sync_q")
+    m.cell("XOR2", "mix", A="a", B="b", Y="data_in")
+    m.cell("MUX2", "load", A="data_q", B="data_in", S="sync_q", Y="data_d")
+    m.cell("SDFH", "data", CLK="clk", D="data_d", SE="scan_en", SI="request_q", QN="data_q")
+    m.cell("BUF", "so_buf", A="data_q", Y="so")
+    m.ports = [("input", "clk", "clk"), ("input", "scan_en", "scan_en"), ("input", "rst_n", "rst_n"),
+               ("input", "scan_in[0]", "si"), ("input", "a", "a"), ("input", "b", "b"),
+               ("output", "scan_out[0]", "so")]
+    m.tail = ["shift_enable scan_en", "clock clk", "reset rst_n 0 clk"]
+    chain(m, [("request", (0, 0)), ("data", (1, 1))])
+    expected = {("mix/Y", 0): "DS", ("mix/A", 1): "DS", ("sync/QN", 0): "DS", ("load/Y", 0): "DS",
+                ("meta/D", 0): "AU", ("request/SE", 0): "DC", ("request/CLK", 1): "DC"}
+    return m, expected, []
+
+
+def frozen():
+    # A one-flop chain clocked through a gate that only shift opens. With the
+    # gate's output stuck, the flop keeps its unknown power-up value, and the
+    # chain test strobes a 1 from it, so that only a stuck 0 in the flop shows:
+    # the fault is not detected whatever that value is.
+    m = Model("frozen")
+    m.cell("ICG", "gate", CLK="clk", ENA="hold", SE="scan_en", GCLK="gated")
+    m.cell("SDFH", "only", CLK="gated", D="a", SE="scan_en", SI="si", QN="only_q")
+    m.cell("BUF", "so_buf", A="only_q", Y="so")
+    m.ports = [("input", "clk", "clk"), ("input", "scan_en", "scan_en"), ("input", "hold", "hold"),
+               ("input", "scan_in[0]", "si"), ("input", "a", "a"), ("output", "scan_out[0]", "so")]
+    m.tail = ["constant hold 0", "shift_enable scan_en", "clock clk"]
+    chain(m, [("only", (0, 1))])
+    expected = {("gate/GCLK", 0): "AU", ("only/SI", 1): "DC"}
+    return m, expected, []
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
-    for builder in (small, parity, memory):
+    for builder in (small, parity, memory, sequential, frozen):
         model, expected, arguments = builder()
         folder = OUT / model.design
         folder.mkdir(exist_ok=True)
