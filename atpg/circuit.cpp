@@ -195,8 +195,61 @@ Circuit compile(const Model& model) {
   for (int i = 0; i < insts; ++i)
     if (model.types[model.insts[i].type].memory) c.memories.push_back(i);
 
-  // non-scan flops, and whether their reset and set are static in a capture
+  // Non-scan flops, and whether their reset and set are static in a capture.
+  // The values under the test constants, with every flop, memory and free
+  // input unknown, show which inputs of a cell still matter: a synchroniser's
+  // reset passes a mux that scan_mode sets to the reset port.
   c.nonscan_of.assign(insts, -1);
+  std::vector<Word3> fixed(model.nets.size(), w_x());
+  for (size_t p = 0; p < model.inputs.size(); ++p)
+    if (c.input_role[p] == Circuit::Role::Constant)
+      fixed[model.inputs[p].net] = w_const(c.input_constant[p]);
+    else if (c.input_role[p] == Circuit::Role::ShiftEnable || c.input_role[p] == Circuit::Role::Clock)
+      fixed[model.inputs[p].net] = w_const(false);
+  for (int i : c.order) {
+    const Instance& cell = model.insts[i];
+    const CellType& type = model.types[cell.type];
+    if (type.kind == Kind::ClockGate) continue;
+    Word3 in[32], out[8];
+    for (int p = 0; p < type.inputs; ++p) {
+      int net = model.pin_net[cell.first_pin + p];
+      in[p] = net >= 0 ? fixed[net] : w_x();
+    }
+    if (type.kind == Kind::Tie0 || type.kind == Kind::Tie1)
+      out[0] = w_const(type.kind == Kind::Tie1);
+    else
+      evaluate_cell(type, in, out);
+    for (int o = 0; o < static_cast<int>(type.pins.size()) - type.inputs; ++o) {
+      int net = model.pin_net[cell.first_pin + type.inputs + o];
+      if (net >= 0) fixed[net] = out[o];
+    }
+  }
+  // whether an output of a cell depends on input p, its known inputs fixed
+  auto depends = [&](const Instance& cell, const CellType& type, int output, int p) {
+    int unknown[32], count = 0, index = -1;
+    Word3 in[32], out[8];
+    for (int q = 0; q < type.inputs; ++q) {
+      int net = model.pin_net[cell.first_pin + q];
+      in[q] = net >= 0 ? fixed[net] : w_x();
+      if ((in[q].one | in[q].zero) == 0) {
+        if (q == p) index = count;
+        unknown[count++] = q;
+      }
+    }
+    if (index < 0) return false;
+    if (count > 6) return true;
+    for (int j = 0; j < count; ++j) {
+      uint64_t ones = 0;
+      for (int lane = 0; lane < 64; ++lane)
+        if ((lane >> j) & 1) ones |= 1ull << lane;
+      in[unknown[j]] = Word3{ones, ~ones};
+    }
+    evaluate_cell(type, in, out);
+    uint64_t value = out[output].one;
+    for (int lane = 0; lane < (1 << count); ++lane)
+      if (((value >> lane) & 1) != ((value >> (lane ^ (1 << index))) & 1)) return true;
+    return false;
+  };
   auto from_inputs = [&](int start) {
     if (start < 0) return true;
     std::vector<int> stack{start};
@@ -205,15 +258,17 @@ Circuit compile(const Model& model) {
     while (!stack.empty()) {
       int net = stack.back();
       stack.pop_back();
-      if (c.input_of[net] >= 0) continue;
+      if (c.input_of[net] >= 0 || (fixed[net].one | fixed[net].zero) == kAll) continue;
       int driver = c.driver[net];
       if (driver < 0) return false;
       const Instance& cell = model.insts[model.pin_inst[driver]];
       const CellType& type = model.types[cell.type];
       if (type.kind == Kind::Tie0 || type.kind == Kind::Tie1) continue;
       if (type.kind != Kind::Comb) return false;
+      int output = driver - cell.first_pin - type.inputs;
       for (int p = 0; p < type.inputs; ++p) {
         int in = model.pin_net[cell.first_pin + p];
+        if (!depends(cell, type, output, p)) continue;
         if (in < 0) return false;
         if (!seen[in]) seen[in] = 1, stack.push_back(in);
       }

@@ -174,20 +174,23 @@ def memory():
 def sequential():
     # A data register that loads only while a two-flop synchroniser, off the
     # chain, passes a scanned request: its data is seen from the third pulse,
-    # once the synchroniser holds what the request gave it.
+    # once the synchroniser holds what the request gave it. The synchroniser's
+    # reset comes from rst_n through a mux that scan_mode sets.
     m = Model("sequential")
     m.cell("SDFH", "request", CLK="clk", D="request_d", SE="scan_en", SI="si", QN="request_q")
     m.cell("INV", "request_hold", A="request_q", Y="request_d")
-    m.cell("RDFF", "meta", CLK="clk", D="request_q", RESETN="rst_n", QN="meta_q")
-    m.cell("RDFF", "sync", CLK="clk", D="meta_q", RESETN="rst_n", QN="sync_q")
+    m.cell("RDFF", "reset_meta", CLK="clk", D="rst_n", RESETN="rst_n", QN="reset_q")
+    m.cell("MUX2", "reset_pick", A="reset_q", B="rst_n", S="scan_mode", Y="reset_n")
+    m.cell("RDFF", "meta", CLK="clk", D="request_q", RESETN="reset_n", QN="meta_q")
+    m.cell("RDFF", "sync", CLK="clk", D="meta_q", RESETN="reset_n", QN="sync_q")
     m.cell("XOR2", "mix", A="a", B="b", Y="data_in")
     m.cell("MUX2", "load", A="data_q", B="data_in", S="sync_q", Y="data_d")
     m.cell("SDFH", "data", CLK="clk", D="data_d", SE="scan_en", SI="request_q", QN="data_q")
     m.cell("BUF", "so_buf", A="data_q", Y="so")
-    m.ports = [("input", "clk", "clk"), ("input", "scan_en", "scan_en"), ("input", "rst_n", "rst_n"),
-               ("input", "scan_in[0]", "si"), ("input", "a", "a"), ("input", "b", "b"),
-               ("output", "scan_out[0]", "so")]
-    m.tail = ["shift_enable scan_en", "clock clk", "reset rst_n 0 clk"]
+    m.ports = [("input", "clk", "clk"), ("input", "scan_en", "scan_en"), ("input", "scan_mode", "scan_mode"),
+               ("input", "rst_n", "rst_n"), ("input", "scan_in[0]", "si"), ("input", "a", "a"),
+               ("input", "b", "b"), ("output", "scan_out[0]", "so")]
+    m.tail = ["constant scan_mode 1", "shift_enable scan_en", "clock clk", "reset rst_n 0 clk"]
     chain(m, [("request", (0, 0)), ("data", (1, 1))])
     expected = {("mix/Y", 0): "DS", ("mix/A", 1): "DS", ("sync/QN", 0): "DS", ("load/Y", 0): "DS",
                 ("meta/D", 0): "AU", ("request/SE", 0): "DC", ("request/CLK", 1): "DC"}
