@@ -12,7 +12,7 @@ CLOCK_RISE_NS = 5
 CLOCK_FALL_NS = 9
 
 MODEL_RECORDS = {"model", "design", "type", "func", "net", "inst", "input", "output", "constant",
-                 "shift_enable", "clock", "reset", "chain", "link", "physical", "end"}
+                 "shift_enable", "clock", "reset", "chain", "link", "physical", "partition", "end"}
 
 
 class FormatError(Exception):
