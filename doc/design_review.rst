@@ -228,11 +228,13 @@ flow run.
      - serious
      - The project's own ATPG (``atpg/``, ``make atpg``) with patterns that
        write a word, read the same address and capture it through the SRAM
-       behavioural model. The final partition reaches 99.04% test coverage
-       and the whole design 98.80%; the top's own logic is at 96.55%
-       (pending). The arrays are not tested by scan, and :doc:`integration`
-       says so.
-     - ``runs/atpg_1.rst``, ``make atpg``
+       behavioural model, flops that a fault stops credited to the chain
+       test when it is seen with either power-up value, and random
+       three-pulse patterns through the synchronisers. The final partition
+       reaches 99.05% test coverage and the whole design 98.83%; the top's
+       own logic is at 97.01% (pending). The arrays are not tested by scan,
+       and :doc:`integration` says so.
+     - ``runs/atpg_1.rst``, ``runs/atpg_2.rst``, ``make atpg``
    * - D2
      - The integration notes said that capture at the shift rate is covered
        by the functional timing at 1 GHz, but no run had timed the capture

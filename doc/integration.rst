@@ -304,26 +304,27 @@ with ``test/coverage.txt`` for the table below).
 =============================  ===========  =========  =========  ========  ==========
 logic                          faults       FC %       TC %       patterns  test time
 =============================  ===========  =========  =========  ========  ==========
-``mnd_ink`` alone, final       473,208      97.60      99.04      2,675     15.2 ms
-``mnd_top`` whole design       2,052,394    97.21      98.80      9,978     129.5 ms
-partitions in place            473,208      97.03 to   98.94 to
+``mnd_ink`` alone, final       473,208      97.61      99.05      2,718     15.4 ms
+``mnd_top`` whole design       2,070,262    97.20      98.83      9,951     129.1 ms
+partitions in place            473,208      97.05 to   98.95 to
                                each         97.57      99.05
-``mnd_top`` own logic          159,562      96.08      96.55
+``mnd_top`` own logic          177,430      95.93      97.01
 =============================  ===========  =========  =========  ========  ==========
 
 Fault coverage (FC) is detected faults over all single stuck-at faults on
 the pins of every standard cell and SRAM macro; test coverage (TC) leaves out
 the faults proven untestable (tied, blocked by ``scan_mode``, redundant, or
 unused), each by an UNSAT result of the engine's SAT solver under the test
-constants. Taps, fillers and decaps have no signal pins and are left out
-(85,338 cells in the partition). The test time is the patterns times the
-longest chain plus the capture cycles, at 100 MHz. The figures come from
-run ``atpg_1``: the partition's from its final netlist, the top's from the
-top's placed database with the four final partitions in place. The top's own
-logic is under the 98% target. Its largest class not detected is scan enable
-pins stuck at 0 (2,094 faults), which make a flop take D in shift and which
-the chain test cannot see where D comes from an SRAM or a synchroniser. The
-top's patterns were not yet written as STIL.
+constants. Taps, fillers and decaps have no signal pins and are left out.
+The test time is the patterns times the longest chain plus the capture
+cycles, at 100 MHz. The figures come from run ``atpg_2`` on the final
+netlists of both levels, the top with its four partitions in place. The
+top's own logic is under the 98% target. Its largest class not detected is
+scan enable pins stuck at 0 (1,991 faults), which make a flop take D in
+shift and which the chain test does not see on the map queue's entries and
+on the table's words, whose D is SRAM read data. A serial simulation on the
+final netlists, with planted faults, passed for the partition's patterns of
+``atpg_1`` and for the top's patterns of the second attempt in ``atpg_2``.
 
 In the partitions the largest class not detected is the aborted faults of
 the SRAM ports' address and enable logic: a stuck address bit writes the word to another

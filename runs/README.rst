@@ -242,6 +242,13 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   whole,
                   96.55%
                   top's own)
+`atpg_2`_         stuck-at     n/a              n/a           n/a        n/a               n/a    n/a
+                  test, final
+                  netlists
+                  (TC 98.83%
+                  whole,
+                  97.01%
+                  top's own)
 `capture_1`_      flat         +3,452.4         0             +4.7       n/a               n/a    n/a
                   timing,
                   capture
@@ -283,6 +290,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _idle_gates_7: idle_gates_7.rst
 .. _idle_gates_8: idle_gates_8.rst
 .. _atpg_1: atpg_1.rst
+.. _atpg_2: atpg_2.rst
 .. _capture_1: capture_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
