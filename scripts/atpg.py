@@ -79,7 +79,7 @@ def build_engine(out):
     return binary
 
 
-def patterns(name, design, partition, engine, out, args):
+def generate(name, design, partition, engine, out, args):
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     print(f"atpg: {name}")
@@ -146,7 +146,7 @@ def main():
     for name in args.levels.split(","):
         if name not in designs:
             fail(f"unknown level {name}")
-        reports[name] = patterns(name, *designs[name], engine, args.out, args)
+        reports[name] = generate(name, *designs[name], engine, args.out, args)
         checks.append(threading.Thread(target=checked, args=(name,)))
         checks[-1].start()
     for thread in checks:
