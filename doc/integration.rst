@@ -304,11 +304,11 @@ with ``test/coverage.txt`` for the table below).
 =============================  ===========  =========  =========  ========  ==========
 logic                          faults       FC %       TC %       patterns  test time
 =============================  ===========  =========  =========  ========  ==========
-``mnd_ink`` alone, final       473,208      97.61      99.05      2,718     15.4 ms
-``mnd_top`` whole design       2,070,262    97.20      98.83      9,951     129.1 ms
-partitions in place            473,208      97.05 to   98.95 to
-                               each         97.57      99.05
-``mnd_top`` own logic          177,430      95.93      97.01
+``mnd_ink`` alone, final       473,208      97.61      99.05      2,675     15.2 ms
+``mnd_top`` whole design       2,070,262    97.20      98.83      9,972     129.4 ms
+partitions in place            473,208      97.04 to   98.95 to
+                               each         97.58      99.06
+``mnd_top`` own logic          177,430      95.95      97.04
 =============================  ===========  =========  =========  ========  ==========
 
 Fault coverage (FC) is detected faults over all single stuck-at faults on
@@ -317,14 +317,15 @@ the faults proven untestable (tied, blocked by ``scan_mode``, redundant, or
 unused), each by an UNSAT result of the engine's SAT solver under the test
 constants. Taps, fillers and decaps have no signal pins and are left out.
 The test time is the patterns times the longest chain plus the capture
-cycles, at 100 MHz. The figures come from run ``atpg_2`` on the final
-netlists of both levels, the top with its four partitions in place. The
+cycles, at 100 MHz. The figures come from ``make atpg`` in the clean build of
+release 2.1, on the final netlists of both levels, the top with its four
+partitions in place, and the hand-off's patterns are that run's. The
 top's own logic is under the 98% target. Its largest class not detected is
-scan enable pins stuck at 0 (1,991 faults), which make a flop take D in
+scan enable pins stuck at 0 (1,991 faults in ``atpg_2``), which make a flop take D in
 shift and which the chain test does not see on the map queue's entries and
-on the table's words, whose D is SRAM read data. A serial simulation on the
-final netlists, with planted faults, passed for the partition's patterns of
-``atpg_1`` and for the top's patterns of the second attempt in ``atpg_2``.
+on the table's words, whose D is SRAM read data. A serial simulation of 129
+patterns of each level on its final netlist matched every strobe, and every
+planted detected fault failed it.
 
 In the partitions the largest class not detected is the aborted faults of
 the SRAM ports' address and enable logic: a stuck address bit writes the word to another

@@ -249,6 +249,10 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   whole,
                   97.01%
                   top's own)
+`release_2_1`_    release      +10.6            0             +4.7       0                 0      n/a
+                  (stuck-at
+                  TC 97.04%
+                  top's own)
 `capture_1`_      flat         +3,452.4         0             +4.7       n/a               n/a    n/a
                   timing,
                   capture
@@ -292,6 +296,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _atpg_1: atpg_1.rst
 .. _atpg_2: atpg_2.rst
 .. _capture_1: capture_1.rst
+.. _release_2_1: release_2_1.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
