@@ -50,20 +50,21 @@ Pixel stream
 A beat is accepted at the rising edge of ``clk`` that ends a cycle in which
 ``pix_valid`` and ``pix_ready`` are both high. The data and markers must be
 stable while ``pix_valid`` is high and the beat is not yet accepted.
-``pix_ready`` is low:
+``pix_ready`` is high except:
 
 * while the core is in reset, during the clearing sweep after it and while the
   table holding registers are loaded (about 260 cycles after ``rst_n`` rises);
 * for one cycle for each table access of the register port (a ``TABLE_HI``
-  write or a table read), and for a few cycles to reload the holding registers
-  after a table write while no line is open;
+  write or a table read), and for six more cycles to reload the holding
+  registers after a ``TABLE_HI`` write while no line is open, seven in all;
 * for four cycles after the last beat of a line shorter than 1,024 beats, and
-  five if a table write arrived during that line;
+  five if the table cycle of a ``TABLE_HI`` write fell between the line's
+  first and last beats;
 * for four cycles after the last beat of a 1,024-beat line, unless both ends
   of the line advance slowly enough for the next line to follow at once (the
   rule is under Band accumulator in :doc:`specification`);
-* while the map update queue holds 16 or more entries (the entry leaving in
-  the same cycle is not subtracted).
+* while the map update queue holds 16 or more entries, which lines of at least
+  8 beats never cause (see Merge and map update in :doc:`specification`).
 
 At full load (1,024-beat lines back to back at two columns a nozzle),
 ``pix_ready`` stays high and a line takes 1,024 cycles.
@@ -95,7 +96,8 @@ and held while ``reg_ack`` is high. The host then drops ``reg_req``, the block
 drops ``reg_ack``, and the host may start the next transfer once ``reg_ack``
 is low. ``reg_rdata`` is 0 after a write. Once the core is out of reset and
 its clearing sweep, ``reg_ack`` rises at most 16 ``reg_clk`` cycles after
-``reg_req``, whatever the stream is doing; about 8 is usual.
+``reg_req``, whatever the stream is doing; about 8 is usual. ``reg_ack`` falls
+at most 16 ``reg_clk`` cycles after ``reg_req`` falls.
 
 Register map
 ------------
@@ -106,31 +108,31 @@ Addresses are word addresses. ``i`` is the ink (0 cyan, 1 magenta, 2 yellow,
 that is not listed reads 0 and ignores writes, and it is still acknowledged.
 A write to a read-only register is acknowledged and has no effect.
 
-==============  ================  =====  ======  ==========  ============================================  ============================================
-address         name              bits   access  reset       fields                                        side effect
-==============  ================  =====  ======  ==========  ============================================  ============================================
-0x0000          ``ID``            31:0   RO      0x4D4E4401  design and revision                           none
-0x0001          ``STATUS``        1:0    RO      0x00000000  0 ``reload``: no beat is ready in the table   none
-                                                             holding registers, 1 ``line``: a line is
-                                                             open at the ingress
-0x0002          ``COLUMNS``       27:0   RW      0x0FFF0000  11:0 first weighted column, 27:16 last        taken by the ingress on each line's first
-                                                             weighted column                               beat
-0x0100          ``COEF[0]``       23:0   RW      0x000000C0  7:0 ``cr``, 15:8 ``cg``, 23:16 ``cb``, each   written to the shadow set and taken by the
-                                                             signed                                        partition on the next line's first beat
-0x0110          ``COEF[1]``       23:0   RW      0x0000C000  as ``COEF[0]``                                as ``COEF[0]``
-0x0120          ``COEF[2]``       23:0   RW      0x00C00000  as ``COEF[0]``                                as ``COEF[0]``
-0x0130          ``COEF[3]``       23:0   RW      0x00EBEBEB  as ``COEF[0]``                                as ``COEF[0]``
-0x0101 + 16i    ``OFFSET[i]``     19:0   RW      0x0000FF00  19:0 ``off``, signed                          as ``COEF[0]``
-0x0102 + 16i    ``K[i]``          7:0    RW      0x00000010  7:0 ``k``                                     as ``COEF[0]``
-0x0103 + 16i    ``H[i]``          23:0   RW      0x00010000  23:0 ``h``                                    as ``COEF[0]``
-0x1000 + 2w     ``TABLE_LO[w]``   31:0   RW      not reset   15:0 column ``4w``, 31:16 column ``4w+1``     a write loads the staging register only, a
-                                                                                                           read reads word ``w`` of the SRAM
-0x1001 + 2w     ``TABLE_HI[w]``   31:0   RW      not reset   15:0 column ``4w+2``, 31:16 column ``4w+3``   a write stores the staging register and the
-                                                                                                           data as word ``w``, a read reads word ``w``,
-                                                                                                           and either takes one table cycle
-0x2000 + m      ``MAP[m]``        31:0   RO      0x00000000  nozzle ``8m+j``, ink ``i`` at bit ``4j+i``    a read takes the map SRAM ahead of the map
-                                                                                                           updater
-==============  ================  =====  ======  ==========  ============================================  ============================================
+==============  ================  ======  ======  ==========  ============================================  ============================================
+address         name              bits    access  reset       fields                                        side effect
+==============  ================  ======  ======  ==========  ============================================  ============================================
+0x0000          ``ID``            31:0    RO      0x4D4E4401  design and revision                           none
+0x0001          ``STATUS``        1:0     RO      0x00000000  0 ``reload``: no beat is ready in the table   none
+                                                              holding registers, 1 ``line``: a line is
+                                                              open at the ingress
+0x0002          ``COLUMNS``       27:16,  RW      0x0FFF0000  11:0 first weighted column, 27:16 last        taken by the ingress on each line's first
+                                  11:0                        weighted column                               beat
+0x0100          ``COEF[0]``       23:0    RW      0x000000C0  7:0 ``cr``, 15:8 ``cg``, 23:16 ``cb``, each   written to the shadow set and taken by the
+                                                              signed                                        partition on the next line's first beat
+0x0110          ``COEF[1]``       23:0    RW      0x0000C000  as ``COEF[0]``                                as ``COEF[0]``
+0x0120          ``COEF[2]``       23:0    RW      0x00C00000  as ``COEF[0]``                                as ``COEF[0]``
+0x0130          ``COEF[3]``       23:0    RW      0x00EBEBEB  as ``COEF[0]``                                as ``COEF[0]``
+0x0101 + 16i    ``OFFSET[i]``     19:0    RW      0x0000FF00  19:0 ``off``, signed                          as ``COEF[0]``
+0x0102 + 16i    ``K[i]``          7:0     RW      0x00000010  7:0 ``k``                                     as ``COEF[0]``
+0x0103 + 16i    ``H[i]``          23:0    RW      0x00010000  23:0 ``h``                                    as ``COEF[0]``
+0x1000 + 2w     ``TABLE_LO[w]``   31:0    RW      not reset   15:0 column ``4w``, 31:16 column ``4w+1``     a write loads the staging register only, a
+                                                                                                            read reads word ``w`` of the SRAM
+0x1001 + 2w     ``TABLE_HI[w]``   31:0    RW      not reset   15:0 column ``4w+2``, 31:16 column ``4w+3``   a write stores the staging register and the
+                                                                                                            data as word ``w``, a read reads word ``w``,
+                                                                                                            and either takes one table cycle
+0x2000 + m      ``MAP[m]``        31:0    RO      0x00000000  nozzle ``8m+j``, ink ``i`` at bit ``4j+i``    a read takes the map SRAM ahead of the map
+                                                                                                            updater
+==============  ================  ======  ======  ==========  ============================================  ============================================
 
 The reset coefficients are ``cr`` = -64 for cyan, ``cg`` = -64 for magenta,
 ``cb`` = -64 for yellow and -21 in all three channels for black, all others 0.
@@ -140,10 +142,11 @@ register but the table is set to its reset value by ``rst_n``, and ``MAP`` is
 cleared by the sweep after it. ``reg_rst_n`` resets no register.
 
 ``STATUS.reload`` is high while the read-ahead has no beat ready to offer:
-during the reload after a core reset or after a table write while no line is
-open, and for a few cycles after the last beat of a line shorter than 1,024
-beats. A host never reads it during the clearing sweep itself, because
-accesses wait for the sweep to end.
+during the reload after a core reset, for six cycles after the table cycle of
+a ``TABLE_HI`` write while no line is open, and for four cycles after the last
+beat of a line shorter than 1,024 beats (five where ``pix_ready`` is low for
+five, see `Pixel stream`_). A host never reads it during the clearing sweep
+itself, because accesses wait for the sweep to end.
 
 Table access
 ~~~~~~~~~~~~
@@ -187,10 +190,11 @@ line                            uses them, and a word that the read-ahead has no
                                 takes the new value. Which beats of the open line see the new
                                 word depends on the port's timing, so the order is free for that
                                 line. The read-ahead holds the words of up to six beats beyond
-                                the beat on offer, and after a 1,024-beat line it runs on into
-                                the next line's first words, so the first six beats of the next
-                                line can also see the old words. Every later line uses the new
-                                table.
+                                the beat on offer in the write's table cycle (between its
+                                request and acknowledge), and after a 1,024-beat line it runs on
+                                into the next line's first words, so the first six beats of the
+                                next line can also see the old words. Every later line uses the
+                                new table.
 
 table SRAM, register access     The register access takes the SRAM cycle and the read-ahead       regs (table reads in mid-
 against the read-ahead          waits one cycle. ``pix_ready`` is low in that cycle, and the      line); the cycle of
@@ -208,11 +212,10 @@ against a status update         stored, and an update still in the queue may lan
 parameters of ink i, write      The write goes to the shadow set and is acknowledged at once. A   regs (writes in mid-line reach
 against a line                  line uses the shadow set as it stood when its first beat entered  the next line), every run
                                 the partition, three or four cycles after the beat was accepted.  (writes between lines); the
-                                A write whose acknowledge rose before the line's first beat was   free case is not exercised
-                                offered applies to that line. A write whose transfer is still
-                                open then applies to that line or the next, so the order is
-                                free. A write whose request rises eight or more cycles after the
-                                first beat was accepted applies to the next line.
+                                A line sees every write acknowledged before its first beat was    free case is not exercised
+                                offered, and no write whose request rose eight or more cycles
+                                after that beat was accepted. Whether it sees any other write is
+                                free, and the writes that it sees are a prefix of those made.
 
 ``COLUMNS``, write against a    Taken by the ingress on the first beat of each line, with the     regs (a write in mid-line
 line                            same rule as a parameter.                                         reaches the next line), random
@@ -228,19 +231,23 @@ any register, access against    ``reg_ack`` falls as soon as ``rst_n`` falls and
                                 returns the value after the reset.
 
 any register, access against    ``reg_ack`` falls as soon as ``reg_rst_n`` falls and the          reset_reg (a reset in every
-``reg_rst_n``                   ``reg_clk`` side returns to idle. An access whose request had     second cycle of a transfer),
-                                reached the core may or may not be performed, and the stream      reset_both
-                                runs on.
+``reg_rst_n``                   ``reg_clk`` side returns to idle. The host drops ``reg_req``      second cycle of a transfer),
+                                with the reset and may start the transfer again after it. An      reset_both
+                                access whose request had reached the core may or may not be
+                                performed, and the stream runs on.
 
 stream, against ``rst_n``       ``pix_ready`` falls as soon as ``rst_n`` falls. Beats, status     reset_core, reset_both (resets
-                                cycles and map updates in flight are lost, and the first status   in mid-line)
-                                after the reset belongs to a line offered after it.
+                                cycles and map updates in flight are lost (a status cycle         in mid-line)
+                                already on ``sts_*`` when ``rst_n`` falls ends as usual), and
+                                the first status after the reset belongs to a line offered after
+                                it.
 ==============================  ================================================================  ==============================
 
 Resets
 ------
 
-Each reset may be asserted at any time, alone or with the other.
+Each reset may be asserted at any time, alone or with the other. The host is
+reset with the port: ``reg_req`` is low while ``reg_rst_n`` is low.
 
 ==============  ======================  ===================================================
 reset           minimum length          clears

@@ -58,7 +58,7 @@ in at most two groups of four.
 A column is weighted only inside the programmed column range ``COLUMNS``
 (first and last column, inclusive). Outside it the column still takes part in
 the clamp and still reaches its nozzles, but contributes zero residual and
-zero weight.
+zero weight. A range whose first column is above its last weights no column.
 
 Density and residual
 --------------------
@@ -384,8 +384,12 @@ cycles rather than at the first empty one, because draining at once let the
 queue grow at two columns a nozzle. Register reads of the map take priority
 over the updater. The ingress drops ``pix_ready`` when the queue, not counting
 the entry leaving in the same cycle, holds 16 or more entries. That leaves room
-for every status cycle still in the pipeline, and at two columns a nozzle the
-queue stays at one or two entries.
+for every status cycle still in the pipeline. The queue cannot reach 16 entries
+from lines of at least 8 beats. Nozzles of a line are consecutive, so only its
+first and last map words are partial. An 8-beat closing line reaches at most
+five words and needs at most 11 cycles of the updater (four for each partial
+word, one for each whole one), against the 12 cycles of the line and the gap
+after it. Longer lines bring at most one whole word every two beats.
 
 Parameters
 ~~~~~~~~~~
