@@ -101,7 +101,8 @@ flow run.
        acknowledge and acknowledges an aborted access.
      - minor
      - Read data is captured in ``reg_clk`` flops, ``reg_ack`` falls at once
-       with either reset, and a pending access is performed after the sweep.
+       with either reset, and a pending access is performed after the sweep
+       unless the host saw it acknowledged before the reset.
      - ``reset_core``, ``reset_both``
    * - B1
      - All partition pins on one central channel needed about 510 tracks

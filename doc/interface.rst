@@ -59,10 +59,12 @@ stable while ``pix_valid`` is high and the beat is not yet accepted.
   registers after a ``TABLE_HI`` write while no line is open, seven in all;
 * for four cycles after the last beat of a line shorter than 1,024 beats, and
   five if the table cycle of a ``TABLE_HI`` write fell between the line's
-  first and last beats;
+  first and last beats, or while one of the last six beats of a 1,024-beat
+  line just before it was on offer;
 * for four cycles after the last beat of a 1,024-beat line, unless both ends
-  of the line advance slowly enough for the next line to follow at once (the
-  rule is under Band accumulator in :doc:`specification`);
+  of the line advance slowly enough for the next line to follow at once and
+  no ``TABLE_HI`` write came since the read-ahead took the line's first words
+  (the rule is under Band accumulator in :doc:`specification`);
 * while the map update queue holds 16 or more entries, which lines of at least
   8 beats never cause (see Merge and map update in :doc:`specification`).
 
@@ -71,10 +73,12 @@ At full load (1,024-beat lines back to back at two columns a nozzle),
 
 The testbench checks in every run that no beat is accepted in reset or during
 the sweep, and the ``full_load`` run checks that its lines follow each other
-at once (its ``line_cycles`` figure). The other cycles in which ``pix_ready``
-is low are not counted by any run. The ``stalls``, ``short_lines``,
-``window`` and ``regs`` runs keep offering beats through them and check every
-status that results.
+at once (its ``line_cycles`` figure). After a ``TABLE_HI`` write of its own
+value in mid-line, the same run checks that the line takes at most its table
+cycle and the four-cycle pause longer and that the lines after it follow at
+once. The other cycles in which ``pix_ready`` is low are not counted by any
+run. The ``stalls``, ``short_lines``, ``window`` and ``regs`` runs keep
+offering beats through them and check every status that results.
 
 Status stream
 ~~~~~~~~~~~~~
@@ -223,12 +227,16 @@ line                            same rule as a parameter.                       
                                                                                                   free case is not exercised
 
 any register, access against    ``reg_ack`` falls as soon as ``rst_n`` falls and stays low        reset_core (a reset in every
-``rst_n``                       through the reset and the clearing sweep. A request still held    third cycle of a transfer),
-                                by the host is performed once the sweep ends. A write that was    reset_both
-                                performed before the reset keeps its effect only in the table
-                                and the ``TABLE_LO`` staging register, since every other
-                                register is reset. A read performed again after the reset
-                                returns the value after the reset.
+``rst_n``                       through the reset and the clearing sweep. A request that was not  third cycle of a transfer, and
+                                acknowledged before ``rst_n`` fell is performed once the sweep    a request held past its
+                                ends if the host still holds it. One that was acknowledged is     acknowledge through the reset
+                                not performed again, and ``reg_ack`` stays low until the next     and dropped in each cycle
+                                request. A request counts as acknowledged once ``reg_ack`` was    around the sweep's end),
+                                high at a ``reg_clk`` edge. A write that was performed before     reset_both
+                                the reset keeps its effect only in the table and the
+                                ``TABLE_LO`` staging register, since every other register is
+                                reset. A read performed again after the reset returns the value
+                                after the reset.
 
 any register, access against    ``reg_ack`` falls as soon as ``reg_rst_n`` falls and the          reset_reg (a reset in every
 ``reg_rst_n``                   ``reg_clk`` side returns to idle. The host drops ``reg_req``      second cycle of a transfer),

@@ -330,16 +330,20 @@ beat of every line, except after a 1,024-beat line whose last eight beats and
 first eight beats each advance at most 16 nozzles while the read-ahead's home
 position is valid. The read-ahead measures both ends in its offer register and
 withholds the offer for those four cycles. Every line starts from the same
-table words, so the next line's first beats repeat this line's, and the home
-position is cleared by every table write and set again only on the first line
-after the holding registers are reloaded. A write that changes the next line's
-first words after this decision costs a cycle of ``pix_ready`` within those
-beats, which also keeps the bound at seven. After a shorter line the four
-cycles keep back-to-back short lines within the same bound and stop the
-backlog from growing, because an 8-beat line touches at most nine groups and
-so needs at most ten accesses of a macro in its twelve cycles. At full load
-both ends of a line advance 14 nozzles, so 1,024-beat lines follow each other
-at once.
+table words, so the next line's first beats repeat this line's. The home
+position is cleared by every table write and set again on the first line whose
+first words were read after the last write: the line after a reload, or the
+line after a 1,024-beat line whose read-ahead reached word 0 after the write.
+A write during a 1,024-beat line therefore costs the pause after that line
+only, or after the next line too when the read-ahead had already taken word 0,
+which it can do once one of the line's last six beats is on offer. A write
+that changes the next line's first words after this decision costs a cycle of
+``pix_ready`` within those beats, which also keeps the bound at seven. After a
+shorter line the four cycles keep back-to-back short lines within the same
+bound and stop the backlog from growing, because an 8-beat line touches at
+most nine groups and so needs at most ten accesses of a macro in its twelve
+cycles. At full load both ends of a line advance 14 nozzles, so 1,024-beat
+lines follow each other at once.
 
 A probe of every bank in RTL simulation of the ``window``, ``short_lines``,
 ``edges``, ``stalls``, ``random`` and ``full_load`` runs found at most seven
@@ -435,7 +439,11 @@ form, then an ordering stage and an offer stage that holds the clamped beat. A
 copy of beat 0's positions lets a line that follows a short line start after
 the four-cycle gap without a full reload. While the copy is valid it also
 shows that the next line starts like this one, which the pause after a
-full-length line relies on (see `Band accumulator`_). After a core reset, and
+full-length line relies on (see `Band accumulator`_). A table write clears the
+copy. A flag records whether word 0 was last read after the last table write.
+A reload sets it, and so does the read of word 0 that runs on from word 1,023
+at the end of a 1,024-beat line. The copy is taken again from the next line
+whose beat 0 passes the offer stage with the flag set. After a core reset, and
 after any table write while no line is open, the holding registers are
 reloaded from word 0 onward before ``pix_ready`` rises. A table write during a
 line does not change words already held; it applies to the word when that word

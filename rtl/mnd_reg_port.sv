@@ -26,6 +26,7 @@ module mnd_reg_port (
   logic request_q;
   logic ack_q;
   logic armed_q;
+  logic seen_q;
   logic done_sync;
 
   mnd_sync_bit u_done_sync (
@@ -38,22 +39,32 @@ module mnd_reg_port (
   logic start;
   logic finish;
 
-  assign start = !request_q && !ack_q && reg_req;
-  assign finish = request_q && !ack_q && armed_q && done_sync;
+  assign start = !request_q && !ack_q && !seen_q && reg_req;
+  assign finish = request_q && reg_req && !ack_q && armed_q && done_sync;
 
-  // A core reset drops the acknowledge but keeps the request, so the core
-  // performs it again once its sweep is over if the host still holds reg_req.
-  // A host that saw the acknowledge and dropped reg_req ends the transfer.
+  // seen_q marks a request whose acknowledge the host has seen, that is
+  // reg_ack high at a reg_clk edge, and holds until reg_req falls. A core
+  // reset drops the acknowledge at once. It also drops a request marked seen,
+  // so the core never performs it a second time after its sweep, and the
+  // next request starts only once reg_req has been low. A request that was
+  // not seen, including one whose acknowledge the reset masked before the
+  // next edge, stays up and is performed when the sweep ends.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
       ack_q <= 1'b0;
       armed_q <= 1'b0;
+      seen_q <= 1'b0;
     end else begin
       if (start) begin
         request_q <= 1'b1;
-      end else if (!reg_req) begin
+      end else if (!reg_req || (seen_q && !core_rst_n)) begin
         request_q <= 1'b0;
+      end
+      if (!reg_req) begin
+        seen_q <= 1'b0;
+      end else if (ack_q && core_rst_n) begin
+        seen_q <= 1'b1;
       end
       if (!core_rst_n) begin
         ack_q <= 1'b0;

@@ -198,7 +198,10 @@ module mnd_table_ahead (
         next.offer_valid = 1'b0;
       end
 
-      // Home position of the line
+      // Home position of the line. fresh_q tells that word 0 was last read
+      // after the last table write. A reload sets it, and so does the read of
+      // word 0 at the end of a 1,024-beat line, so the home position is valid
+      // again from the first line whose first words were read after the write.
       next.home_valid = home_valid_q;
       next.fresh = fresh_q;
       if (flush_full) begin
@@ -207,8 +210,13 @@ module mnd_table_ahead (
       end else if (grant_q && table_write) begin
         next.home_valid = 1'b0;
         next.fresh = 1'b0;
-      end else if (offer_take && stage_first_q && fresh_q) begin
-        next.home_valid = 1'b1;
+      end else begin
+        if (offer_take && stage_first_q && fresh_q) begin
+          next.home_valid = 1'b1;
+        end
+        if (!flush && fill_read && read_word_q == 10'd0) begin
+          next.fresh = 1'b1;
+        end
       end
 
       // Group clock enables

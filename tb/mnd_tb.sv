@@ -34,6 +34,7 @@ module mnd_tb;
   localparam logic [7:0] OP_RESET_ACCESS = 8'h0C;
   localparam logic [7:0] OP_CONFIG = 8'h0D;
   localparam logic [7:0] OP_FIGURE = 8'h0E;
+  localparam logic [7:0] OP_HELD_RESET = 8'h0F;
 
   localparam int CORE = 1;
   localparam int REGISTER = 2;
@@ -43,6 +44,7 @@ module mnd_tb;
   localparam int CONFIG_CLOSE_JUNK = 3;
   localparam int CONFIG_MEASURE = 4;
   localparam int CONFIG_SEED = 5;
+  localparam int CONFIG_ALLOWANCE = 6;
 
   localparam logic [15:0] ADDR_MAP = 16'h2000;
 
@@ -192,6 +194,7 @@ module mnd_tb;
   bit junk = 1'b0;
   bit close_junk = 1'b0;
   bit measure = 1'b0;
+  int measure_allowance = 0;
   bit checks_on = 1'b0;
 
   // cycle count and reset history
@@ -293,9 +296,11 @@ module mnd_tb;
     if (beat_index == 0) begin
       if (measure && previous_start >= 0) begin
         line_cycles = int'(cycle - previous_start);
-        if (line_cycles != previous_beats)
-          fail($sformatf("line %0d started %0d cycles after the one before, whose %0d beats were back to back",
-                         current_line, line_cycles, previous_beats));
+        if (line_cycles < previous_beats || line_cycles > previous_beats + measure_allowance)
+          fail($sformatf("line %0d started %0d cycles after the one before, whose %0d beats were back to back%s",
+                         current_line, line_cycles, previous_beats,
+                         measure_allowance > 0 ? $sformatf(" (%0d extra allowed)", measure_allowance) : ""));
+        measure_allowance = 0;
       end
       previous_start = cycle;
       previous_beats = line_beats(current_line);
@@ -401,6 +406,7 @@ module mnd_tb;
   logic [31:0] held_rdata;
   int request_cycles = 0;
   int release_cycles = 0;
+  bit ack_forbidden = 1'b0;
 
   // The core may hold an access through its reset and the sweep after it.
   function automatic bit core_busy();
@@ -421,7 +427,9 @@ module mnd_tb;
       end else if (reg_ack === 1'b1 && reg_rdata !== held_rdata) begin
         fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", held_rdata, reg_rdata));
       end
-      if (reg_req === 1'b1 && reg_ack !== 1'b1 && !core_busy())
+      if (ack_forbidden && reg_ack === 1'b1)
+        fail("reg_ack high after a core reset that met an acknowledged request, before the next request");
+      if (reg_req === 1'b1 && reg_ack !== 1'b1 && !core_busy() && !ack_forbidden)
         request_cycles++;
       else
         request_cycles = 0;
@@ -594,6 +602,80 @@ module mnd_tb;
                      write ? "write" : "read", address, offset, expected, rdata));
   endtask
 
+  // The host keeps an acknowledged request up through a core reset and drops
+  // it some reg_clk cycles after rst_n rises, then starts the next transfer in
+  // the cycle after. The held request must not be performed again, and the
+  // port must not acknowledge anything until the next request rises.
+  task automatic held_reset(input logic [159:0] op);
+    logic [15:0] address;
+    logic [15:0] next_address;
+    logic [31:0] value;
+    logic [31:0] next_value;
+    logic [31:0] rdata;
+    bit write;
+    bit next_write;
+    int hold;
+    int drop;
+    int cycles;
+    bit aborted;
+    realtime ack_time;
+    address = op[143:128];
+    write = op[144];
+    hold = int'(op[149:148]);
+    value = op[127:96];
+    next_address = op[79:64];
+    next_write = op[80];
+    drop = int'(op[95:88]);
+    next_value = op[63:32];
+
+    // first transfer, held past its acknowledge
+    @(posedge reg_clk);
+    #(HOST_HOLD);
+    reg_req <= 1'b1;
+    reg_write <= write;
+    reg_addr <= address;
+    reg_wdata <= write ? value : host_next();
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+      if (cycles > WAIT_LIMIT / 10)
+        fail($sformatf("no reg_ack for the held %s of %04h", write ? "write" : "read", address));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    if (rdata !== (write ? 32'd0 : value))
+      fail($sformatf("held %s of %04h: expected %08h, got %08h", write ? "write" : "read", address,
+                     write ? 32'd0 : value, rdata));
+    repeat (hold) @(posedge reg_clk);
+
+    // core reset under the held request
+    fork
+      apply_reset(CORE, 16, 4);
+      begin
+        @(negedge rst_n);
+        ack_forbidden = 1'b1;
+      end
+    join
+    repeat (drop) @(posedge reg_clk);
+    #(HOST_HOLD);
+    host_idle();
+
+    // next transfer at once
+    fork
+      transfer(next_write, next_address, next_value, rdata, aborted, ack_time);
+      begin
+        @(posedge reg_req);
+        ack_forbidden = 1'b0;
+      end
+    join
+    if (aborted)
+      fail($sformatf("transfer of %04h after a held request cut short", next_address));
+    if (rdata !== (next_write ? 32'd0 : next_value))
+      fail($sformatf("%s of %04h after the held %s of %04h, dropped %0d reg_clk cycles after rst_n rose: %s",
+                     next_write ? "write" : "read", next_address, write ? "write" : "read", address, drop,
+                     $sformatf("expected %08h, got %08h", next_write ? 32'd0 : next_value, rdata)));
+  endtask
+
   // program
 
   int latest_line = -1;
@@ -712,12 +794,18 @@ module mnd_tb;
           apply_reset(int'(a), int'(b), int'(c));
         OP_RESET_ACCESS:
           reset_access(op);
+        OP_HELD_RESET:
+          held_reset(op);
         OP_CONFIG:
           case (int'(a))
             CONFIG_STALLS: stall_permille = int'(b);
             CONFIG_JUNK: junk = b[0];
             CONFIG_CLOSE_JUNK: close_junk = b[0];
-            CONFIG_MEASURE: measure = b[0];
+            CONFIG_MEASURE: begin
+              measure = b[0];
+              previous_start = -1;
+            end
+            CONFIG_ALLOWANCE: measure_allowance = int'(b);
             CONFIG_SEED: begin
               stream_random = 32'h9E37_79B9 ^ b;
               host_random = 32'h7F4A_7C15 ^ (b << 7);

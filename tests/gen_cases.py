@@ -36,6 +36,7 @@ OP_RESET = 0x0B
 OP_RESET_ACCESS = 0x0C
 OP_CONFIG = 0x0D
 OP_FIGURE = 0x0E
+OP_HELD_RESET = 0x0F
 
 # Reset kinds
 CORE = 1
@@ -48,6 +49,7 @@ CONFIG_JUNK = 2
 CONFIG_CLOSE_JUNK = 3
 CONFIG_MEASURE = 4
 CONFIG_SEED = 5
+CONFIG_ALLOWANCE = 6
 
 # Figures
 FIGURE_NAMES = ("line_cycles", "status_latency", "power_from_ns", "power_to_ns",
@@ -406,6 +408,32 @@ class Case:
             # Which side of the reset the write landed on is up to timing, so write it again.
             self.write(address, data)
 
+    def held_reset(self, write, address, data, next_write, next_address, next_data, hold, drop):
+        """A transfer held `hold` reg_clk cycles past its acknowledge, with a core reset under it.
+
+        The host drops the request `drop` reg_clk cycles after rst_n rises and
+        starts the next transfer in the cycle after. The held transfer counts
+        once, before the reset.
+        """
+        self.check_reset_order(CORE)
+        if write:
+            self.check_write_order(address, data)
+            self.port.write(address, data)
+            value = data & 0xFFFFFFFF
+        else:
+            value = self.port.read(address)
+        self.port.core_reset()
+        self.lines_done()
+        if next_write:
+            self.check_write_order(next_address, next_data)
+            self.port.write(next_address, next_data)
+            next_value = next_data & 0xFFFFFFFF
+        else:
+            next_value = self.port.read(next_address)
+        first = int(write) << 16 | hold << 20 | address
+        following = drop << 24 | int(next_write) << 16 | next_address
+        self.op(OP_HELD_RESET, first, value, following, next_value)
+
     def read_value(self, address, value, mask=0xFFFFFFFF):
         """A read whose value depends on the stream, which the model does not keep."""
         self.op(OP_READ, address, value, mask)
@@ -503,6 +531,24 @@ def full_load(pins):
     case.figure("power_from_ns")
     case.wait_beat(model.MAX_LINE_BEATS - 1)
     case.figure("power_to_ns")
+    case.drain()
+    case.check_map()
+    for nozzle, inks in dead.items():
+        for ink in inks:
+            case.expect_alarm(nozzle, ink)
+
+    # A table write in mid-line costs that line its table cycle and at most
+    # the four-cycle pause, and the lines after it follow at once.
+    word = 500
+    case.pin("table write")
+    case.config(CONFIG_MEASURE, 1)
+    case.config(CONFIG_ALLOWANCE, 1 + 4)
+    case.line(beats, base=base)
+    case.wait_beat(100)
+    case.write(table_address(word, False), case.port.read(table_address(word, False)))
+    case.write(table_address(word, True), case.port.read(table_address(word, True)))
+    for close in (False, False, False, True):
+        case.line(beats, close=close, base=base, harvest="table write" if close else None)
     case.drain()
     case.figure("line_cycles")
     case.figure("status_latency")
@@ -1396,6 +1442,17 @@ def reset_core_run(pins):
             case.write(table_address(words + 2, False), rng.getrandbits(32))
             case.reset_access(CORE, True, table_address(words + 2, True), rng.getrandbits(32), offset)
     case.drain()
+
+    # acknowledged requests held through a reset and dropped inside the sweep
+    # or after it, each followed at once by the next transfer
+    for drop in range(8, 41):
+        for hold in (1, 2):
+            ink = rng.randrange(INKS)
+            value = rng.randrange(0x20000, 0x1000000)
+            case.held_reset(True, h_address(ink), value, False, ADDR_ID, 0, hold, drop)
+            case.read(h_address(ink))
+            case.held_reset(False, ADDR_ID, 0, True, h_address(ink), value, hold, drop)
+            case.read(h_address(ink))
     edge_parameters(case, "end")
     case.picture_line(picture, words)
     case.picture_line(picture, words, close=True, harvest="end")
