@@ -57,10 +57,10 @@ stable while ``pix_valid`` is high and the beat is not yet accepted.
 * for one cycle for each table access of the register port (a ``TABLE_HI``
   write or a table read), and for six more cycles to reload the holding
   registers after a ``TABLE_HI`` write while no line is open, seven in all;
-* for four cycles after the last beat of a line shorter than 1,024 beats, and
+* for four cycles after the last beat of a line shorter than 1,024 beats,
   five if the table cycle of a ``TABLE_HI`` write fell between the line's
-  first and last beats, or while one of the last six beats of a 1,024-beat
-  line just before it was on offer;
+  first and last beats, and four or five if it fell while one of the last
+  six beats of a 1,024-beat line just before it was on offer;
 * for four cycles after the last beat of a 1,024-beat line, unless both ends
   of the line advance slowly enough for the next line to follow at once and
   no ``TABLE_HI`` write came since the read-ahead took the line's first words
