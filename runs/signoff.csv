@@ -21,16 +21,16 @@ mnd_top,bench_line_cycles,1024
 mnd_top,bench_power_from_ns,229162
 mnd_top,bench_power_to_ns,230185
 mnd_top,bench_status_latency,14
-mnd_top,cell_area_um2,3571.33
+mnd_top,cell_area_um2,3578.33
 mnd_top,core_area_um2,116354
 mnd_top,die_area_um2,116806
-mnd_top,excepted_endpoints,1724
+mnd_top,excepted_endpoints,1726
 mnd_top,exceptions,10
-mnd_top,hold_slack_ns,0.00699
+mnd_top,hold_slack_ns,0.004976
 mnd_top,max_delays_ns,1
 mnd_top,period_ns,1
-mnd_top,power_mw,204.519
-mnd_top,setup_slack_ns,0.010548
-mnd_top,synth_cells,21314
-mnd_top,timed_endpoints,20174
-mnd_top,wire_length_um,312722
+mnd_top,power_mw,204.568
+mnd_top,setup_slack_ns,0.014953
+mnd_top,synth_cells,21234
+mnd_top,timed_endpoints,20180
+mnd_top,wire_length_um,316497
