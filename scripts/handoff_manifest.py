@@ -180,6 +180,24 @@ def parse_simple_table(lines, start):
     fail("interface: the register table has no closing border")
 
 
+def bit_ranges(bits):
+    # A register's bits, such as 31:0 or 27:16, 11:0, highest range first
+    ranges = []
+    for part in bits.split(","):
+        match = re.fullmatch(r"\s*(\d+):(\d+)\s*", part)
+        if not match:
+            return None
+        ranges.append((int(match.group(1)), int(match.group(2))))
+    bounds = [bit for pair in ranges for bit in pair]
+    if bounds[0] > 31 or bounds[-1] != 0:
+        return None
+    if any(higher < lower for higher, lower in zip(bounds, bounds[1:])):
+        return None
+    if any(above == below for above, below in zip(bounds[1::2], bounds[2::2])):
+        return None
+    return ranges
+
+
 def register_map(interface):
     lines = interface.read_text().splitlines()
     try:
@@ -203,8 +221,8 @@ def register_map(interface):
             fail(f"{interface}: index {letter} of {name} has no known range")
         if access not in ("RO", "RW", "WO"):
             fail(f"{interface}: access {access!r} of {name} is not RO, RW or WO")
-        if not re.fullmatch(r"\d+:0", bits):
-            fail(f"{interface}: bits {bits!r} of {name} are not a range down to 0")
+        if not bit_ranges(bits):
+            fail(f"{interface}: bits {bits!r} of {name} are not ranges that fall to bit 0 without overlap")
         registers.append({
             "name": name.strip("`"), "address": base,
             "count": INDEX_COUNT[letter] if letter else 1,
