@@ -10,12 +10,11 @@ resets, supply and the three interfaces. Its ports, registers and the
 behaviour seen at them are specified in :doc:`interface`, and the design
 itself in :doc:`specification`.
 
-The block is signed off. In run ``signoff_2`` (seventh attempt), rebuilt
-from a clean checkout at both levels, both the partition and the top are
+The block is signed off. In run ``signoff_3``, built from synthesis at
+both levels in an empty build folder, both the partition and the top are
 SIGNOFF PASS, and flat timing across both levels, power, IR, scan and the
-four-state run pass. The hand-off views of release 2.0 come from that build,
-and ``signoff run --release`` passes at both levels
-(`release_2_0 <../runs/release_2_0.rst>`_). The open items
+four-state run pass. The hand-off views come from that build
+(`signoff_3 <../runs/signoff_3.rst>`_). The open items
 are listed under `What was not checked`_. Every figure below names the run it
 comes from.
 
@@ -55,25 +54,25 @@ Outline and pins
 ----------------
 
 The block is a rectangle of 419.202 by 278.64 um (1.50 : 1), from the final
-database of ``signoff_2`` (seventh attempt). The four partitions sit in two rows with the SRAM
+database of ``signoff_3``. The four partitions sit in two rows with the SRAM
 column and the ingress lane on the west side, the register block at the south
 end of that lane and the merge in a 5 um lane on the east side. The picture in
 the README shows the routed block.
 
 Signal pins sit on the edge that faces their neighbour. The positions are
-those of the abstract LEF of ``signoff_2``, seventh attempt (y from the south
+those of the abstract LEF of ``signoff_3`` (y from the south
 edge, x from the west edge).
 
 ============================  =====  =====  ================  ===========  ==========================
 pins                          edge   layer  span (um)         least pitch  neighbour
 ============================  =====  =====  ================  ===========  ==========================
-``pix_*`` (317 pins)          west   M6     y 81.4 to 193.5   0.256 um     camera interface, abutting
-``clk``, ``rst_n``            west   M6     y 226.3, 90.3                  clock and reset source
-``scan_en``, ``scan_mode``    west   M6     y 115.9, 91.1                  test controller
+``pix_*`` (317 pins)          west   M6     y 81.6 to 190.9   0.256 um     camera interface, abutting
+``clk``, ``rst_n``            west   M6     y 226.3, 89.8                  clock and reset source
+``scan_en``, ``scan_mode``    west   M6     y 119.2, 90.3                  test controller
 ``scan_in[24:0]``             west   M6     y 42.7 to 277.5   0.256 um     test controller
-``sts_*`` (35 pins)           east   M6     y 133.1 to 144.3  0.256 um     print-head compensation,
+``sts_*`` (35 pins)           east   M6     y 132.3 to 143.6  0.256 um     print-head compensation,
                                                                            across a channel
-``scan_out[24:0]``            east   M6     y 10.4 to 268.8   6.4 um       test controller
+``scan_out[24:0]``            east   M6     y 10.4 to 268.8   7.68 um      test controller
 ``reg_*`` (85 pins)           south  M5     x 21.9 to 38.0    0.192 um     register host
 ============================  =====  =====  ================  ===========  ==========================
 
@@ -88,7 +87,7 @@ partitions (``u_ink0``, ``u_ink1``) face their east twins (``u_ink2``,
 M4 (``pix_``, ``nbr_alarm`` and ``scan_in`` west, ``fwd_``, ``sts_`` and
 ``scan_out`` east, each ``fwd_`` pin at the height of its ``pix_`` pin) and
 ``clk``, ``rst_n``, ``scan_en``, ``fwd_en`` and ``cfg_`` on M5 on its south
-edge (abstract LEF of ``signoff_2``, seventh attempt).
+edge (abstract LEF of ``signoff_3``).
 
 Keep-outs
 ~~~~~~~~~
@@ -133,12 +132,12 @@ Each bump lands on three M9 straps of its rail, 5 um apart, under a footprint
 of about 16 um. The IR analysis takes each bump as ideal, so the package and
 the chip's redistribution must hold their own drop outside the block's share.
 The block's share of the 3% static limit at 1.25 times full load is 0.5% inside
-a partition and 2.5% at the top. At that load the maps of ``signoff_2``
-(seventh attempt) show 1.257% (VDD) and 0.680% (VSS) through both levels,
-drawing 233.4 mW at the top, so the package must deliver about 333 mA at 0.7 V
+a partition and 2.5% at the top. At that load the maps of ``signoff_3``
+show 1.257% (VDD) and 0.810% (VSS) through both levels,
+drawing 233.2 mW at the top, so the package must deliver about 333 mA at 0.7 V
 with the block's own drop within those figures. Sign-off's own analysis at
 full load gives 1.59% and 1.05% at the top and 0.30% and 0.27% in the
-partition (``signoff_2``). Both
+partition (``signoff_3``). Both
 rest on the SRAMs' typical-only power and are estimates.
 
 Power
@@ -147,13 +146,13 @@ Power
 =============  ===============  ======================================  ==========
 workload       power            ratio                                   limit
 =============  ===============  ======================================  ==========
-full load      119.50 mW        reference                               
-idle           10.31 mW         8.3% of full load's standard cells      15%
-black only     28.79 mW         24.1% of full load                      40%
+full load      119.40 mW        reference                               
+idle           10.21 mW         8.2% of full load's standard cells      15%
+black only     28.69 mW         24.0% of full load                      40%
 =============  ===============  ======================================  ==========
 
 The figures come from zero-delay gate-level activity of the testbench's three
-workloads on the final netlists and SPEF at TT (``signoff_2``, seventh attempt). They rest on
+workloads on the final netlists and SPEF at TT (``signoff_3``). They rest on
 the SRAMs' typical-only Liberty and are estimates.
 
 Clocks
@@ -162,22 +161,22 @@ Clocks
 ``clk`` runs at 1.0 GHz in functional mode and at 100 MHz in shift. ``reg_clk``
 runs at 100 MHz in both, asynchronous to ``clk``. The clock tree is inside the
 block, and the chip must deliver each clock to its pin with the insertion
-delay below taken into account. Figures are the mean arrival at the
-registers after the block's clock pin, from sign-off's report of
-``signoff_2``, seventh attempt (the top's own registers at the top):
+delay below taken into account. Figures are the mean arrival at the port
+registers after the block's clock pin, from sign-off's clock report of
+``signoff_3`` (the top's own port registers at the top):
 
 ===========  ============  ===========  ===========  ===========
 clock        level         SS           TT           FF
 ===========  ============  ===========  ===========  ===========
-``clk``      ``mnd_top``   882.9 ps     647.3 ps     515.8 ps
-``reg_clk``  ``mnd_top``   109.1 ps     79.0 ps      62.3 ps
+``clk``      ``mnd_top``   868.0 ps     636.9 ps     508.1 ps
+``reg_clk``  ``mnd_top``   121.6 ps     87.1 ps      68.9 ps
 ``clk``      ``mnd_ink``   388.1 ps     286.5 ps     228.7 ps
 ===========  ============  ===========  ===========  ===========
 
 The partitions set the latency of ``clk``. Their registers see the clock
 about 400 ps after their own pins at SS, and those pins come late on the top's
 trunk, so every register of the top is delayed by chains of buffers to arrive
-with them, at about 880 ps (see Clock trees in :doc:`specification`). The skew across the top's
+with them, at about 870 ps (see Clock trees in :doc:`specification`). The skew across the top's
 registers is 42.5 ps and across a partition's 63.3 ps (``signoff_1``).
 
 Timing assumes 30 ps of setup and 8 ps of hold uncertainty on both clocks,
@@ -212,7 +211,7 @@ are held constant in each mode. ``rst_n`` and ``reg_rst_n`` are bounded to
 1 ns to every register, with no hold check, because they are asserted
 asynchronously and released through synchronisers.
 Both levels meet these budgets at SS and FF in sign-off's own timing
-(``signoff_2``, seventh attempt: +10.5 ps setup and +7.0 ps hold at the top,
+(``signoff_3``: +15.0 ps setup and +5.0 ps hold at the top,
 +10.6 ps and +4.7 ps in the partition). Timed flat in one session, with the
 partition in each of its four places, the same databases meet every setup
 budget (+10.6 ps at SS in func) and every hold budget (+4.7 ps at FF).
@@ -220,8 +219,8 @@ budget (+10.6 ps at SS in func) and every hold budget (+4.7 ps at FF).
 The partition's Liberty views hold single values at each pin, so they do
 not follow the slew that the top drives into a pin or the on-chip variation
 of the top's part of the clock path. Against the flat design they are off by
-up to 102 ps at SS (the ``cfg_`` setup requirement) and 61 ps at FF, and by
-up to 39 ps on an input's hold requirement (``signoff_2``). A chip that times the top with the partition
+up to 134 ps at SS (the ``cfg_`` setup requirement) and 82 ps at FF, and by
+up to 62 ps on an input's hold requirement (``signoff_3``). A chip that times the top with the partition
 as its view should allow those margins on the partition's pins, or time the
 partitions flat as ``make flat-timing`` does.
 
@@ -256,18 +255,18 @@ capture, at least one shift period (10 ns) before the next clock edge, and both
 clocks shift at 100 MHz.
 
 ==========================  =====================================================
-item                        figure (``signoff_2``)
+item                        figure (``signoff_3``)
 ==========================  =====================================================
 chains at the top           25: ``scan_in[23:0]`` on ``clk``, ``scan_in[24]`` on
                             ``reg_clk``
-flops on chains             31,154 through both levels
-longest chain               1,297 flops (13.0 us a load at 100 MHz)
+flops on chains             31,167 through both levels
+longest chain               1,296 flops (13.0 us a load at 100 MHz)
 chains in a partition       12, of 564 to 565 flops, west edge in, east edge out
-``reg_clk`` chain           84 flops
+``reg_clk`` chain           85 flops
 non-scan flops              the reset synchronisers only
 ==========================  =====================================================
 
-The shift simulation of ``signoff_2`` flushed every chain of both final
+The shift simulation of ``signoff_3`` flushed every chain of both final
 databases. The capture cycle is described under Test below.
 
 Test
@@ -305,10 +304,10 @@ with ``test/coverage.txt`` for the table below).
 logic                          faults       FC %       TC %       patterns  test time
 =============================  ===========  =========  =========  ========  ==========
 ``mnd_ink`` alone, final       473,208      97.61      99.05      2,675     15.2 ms
-``mnd_top`` whole design       2,070,262    97.20      98.83      9,972     129.4 ms
-partitions in place            473,208      97.04 to   98.95 to
+``mnd_top`` whole design       2,070,022    97.27      98.89      9,943     129.0 ms
+partitions in place            473,208      97.06 to   98.96 to
                                each         97.58      99.06
-``mnd_top`` own logic          177,430      95.95      97.04
+``mnd_top`` own logic          177,190      96.66      97.60
 =============================  ===========  =========  =========  ========  ==========
 
 Fault coverage (FC) is detected faults over all single stuck-at faults on
@@ -317,11 +316,12 @@ the faults proven untestable (tied, blocked by ``scan_mode``, redundant, or
 unused), each by an UNSAT result of the engine's SAT solver under the test
 constants. Taps, fillers and decaps have no signal pins and are left out.
 The test time is the patterns times the longest chain plus the capture
-cycles, at 100 MHz. The figures come from ``make atpg`` in the clean build of
-release 2.1, on the final netlists of both levels, the top with its four
+cycles, at 100 MHz. The figures come from ``make atpg`` in run ``signoff_3``,
+on the final netlists of both levels, the top with its four
 partitions in place, and the hand-off's patterns are that run's. The
 top's own logic is under the 98% target. Its largest class not detected is
-scan enable pins stuck at 0 (1,991 faults in ``atpg_2``), which make a flop take D in
+scan enable pins stuck at 0 (1,991 faults in ``atpg_2``, on the netlists of
+release 2.1), which make a flop take D in
 shift and which the chain test does not see on the map queue's entries and
 on the table's words, whose D is SRAM read data. A serial simulation of 129
 patterns of each level on its final netlist matched every strobe, and every
@@ -355,8 +355,8 @@ What was not checked
 
 * DRC ran on a fifth of the die's 10 um windows, as sign-off does for a die
   of this size: 236 of 1,176 at the top and 54 of 266 in the partition
-  (``signoff_2``). Markers in the rules that stock blocks also break were
-  counted and not judged (409,840 in 19 rules at the top, 30,485 in 16 in the
+  (``signoff_3``). Markers in the rules that stock blocks also break were
+  counted and not judged (409,662 in 19 rules at the top, 30,022 in 16 in the
   partition).
 * LVS traced the GDS's metal and vias to every pin, supplies included, and
   held each cell's layout to its library's. It extracts no devices, and at the
@@ -371,7 +371,8 @@ What was not checked
   seventh attempt.
 * The top's utilization is 49.0% from the synthesised area and 53.2% placed,
   against the 54% that the plan started from, with the partitions and the
-  channels between them left out (``signoff_2``, sixth and seventh attempts).
+  channels between them left out (49.0% in ``signoff_2``, sixth attempt,
+  and 53.2% in ``signoff_3``).
 * The SRAMs are typical-only, so power, IR drop and every timing path through
   a macro are estimates.
 

@@ -641,17 +641,17 @@ the same corner, over 6,000 ns of the ``idle`` run and over two line periods
 ==========  ============================  ==========  ==========  ==========  ==========================
 workload    window                        cells (mW)  SRAMs (mW)  total (mW)  against full load
 ==========  ============================  ==========  ==========  ==========  ==========================
-full load   band-closing line, 1,023 ns   91.67       27.83       119.50      reference
-idle        6,000 ns without lines        7.60        2.71        10.31       cells, 8.3% (at most 15%)
-black only  two lines of 2,650 cycles     23.99       4.80        28.79       total, 24.1% (at most 40%)
+full load   band-closing line, 1,023 ns   91.57       27.83       119.40      reference
+idle        6,000 ns without lines        7.51        2.71        10.21       cells, 8.2% (at most 15%)
+black only  two lines of 2,650 cycles     23.89       4.80        28.69       total, 24.0% (at most 40%)
 ==========  ============================  ==========  ==========  ==========  ==========================
 
-These figures come from the databases of run ``signoff_2`` (seventh attempt),
-the first with the band unit's control gates. The sixth attempt, without them,
-gave 118.86, 15.45 and 31.84 mW (14.0% and 26.8%).
+These figures come from the databases of run ``signoff_3``. Without the
+band unit's control gates (``signoff_2``, sixth attempt) they were 118.86,
+15.45 and 31.84 mW (14.0% and 26.8%).
 The derivation of the IR figures below keeps those of ``signoff_1``. The
-seventh attempt's cells draw 1.0 mW more at full load, and its maps take
-186.69 mW and 1.25 times that, 233.36 mW. For IR analysis
+cells of ``signoff_3`` draw 0.9 mW more at full load, and its maps take
+186.59 mW and 1.25 times that, 233.24 mW. For IR analysis
 the SRAMs do not keep their Liberty figure. Each 256x128 counts 5 mW and each
 256x64 and 256x32 counts 3 mW, their power when accessed every cycle, so full
 load for the grid is 90.63 mW of cells and 95 mW of SRAMs, 185.65 mW in all,

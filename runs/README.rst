@@ -257,6 +257,28 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
                   timing,
                   capture
                   mode
+`signoff_3`_      sign-off     +10.6            0             +4.7       0                 0      8,614
+                  of the
+                  partition
+`signoff_3`_      clock tree   -4.2             -7.2          -50.2      n/a               n/a    n/a
+                  (after
+                  repair)
+`signoff_3`_      global       +6.3             0             +10.0      0                 n/a    n/a
+                  route, top
+`signoff_3`_      detailed     +0.5             0             +3.6       0                 0      n/a
+                  route, top
+`signoff_3`_      swap to SL   +15.0            0             +3.6       n/a               0      n/a
+`signoff_3`_      sign-off     +15.0            0             +5.0       0                 0      3,578
+                  of the top
+`signoff_3`_      flat         +10.6            0             +4.7       n/a               n/a    n/a
+                  timing,
+                  routed
+`signoff_3`_      stuck-at     n/a              n/a           n/a        n/a               n/a    n/a
+                  test (TC
+                  98.89%
+                  whole,
+                  97.60%
+                  top's own)
 ================  ===========  ===============  ============  =========  ================  =====  ==========
 
 .. _ink_gp_1: ink_gp_1.rst
@@ -297,6 +319,7 @@ run               stage        setup WNS (ps)   TNS (ps)      hold (ps)  overflo
 .. _atpg_2: atpg_2.rst
 .. _capture_1: capture_1.rst
 .. _release_2_1: release_2_1.rst
+.. _signoff_3: signoff_3.rst
 
 For the top, the overflow is the total of a trial global route of the placed
 design, and the clock tree's slack is before its repair. Up to `top_place_5`_
