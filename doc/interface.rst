@@ -76,9 +76,15 @@ the sweep, and the ``full_load`` run checks that its lines follow each other
 at once (its ``line_cycles`` figure). After a ``TABLE_HI`` write of its own
 value in mid-line, the same run checks that the line takes at most its table
 cycle and the four-cycle pause longer and that the lines after it follow at
-once. The other cycles in which ``pix_ready`` is low are not counted by any
-run. The ``stalls``, ``short_lines``, ``window`` and ``regs`` runs keep
-offering beats through them and check every status that results.
+once. The ``window`` run ends with four pairs of 1,024-beat lines, each pair
+after table writes. The second line of a pair must start exactly four cycles
+later than back to back where the first line's first or last eight beats
+advance 17 nozzles, and back to back where neither advances more than 16. In
+the pair with the 17-nozzle tail, the seventeenth nozzle is reached only at
+the first column of beat 1,023. The other cycles in which ``pix_ready`` is
+low are not counted by any run. The ``stalls``, ``short_lines``, ``window``
+and ``regs`` runs keep offering beats through them and check every status
+that results.
 
 Status stream
 ~~~~~~~~~~~~~

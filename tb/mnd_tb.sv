@@ -45,6 +45,7 @@ module mnd_tb;
   localparam int CONFIG_MEASURE = 4;
   localparam int CONFIG_SEED = 5;
   localparam int CONFIG_ALLOWANCE = 6;
+  localparam int CONFIG_PAUSE = 7;
 
   localparam logic [15:0] ADDR_MAP = 16'h2000;
 
@@ -195,6 +196,7 @@ module mnd_tb;
   bit close_junk = 1'b0;
   bit measure = 1'b0;
   int measure_allowance = 0;
+  int measure_pause = 0;
   bit checks_on = 1'b0;
 
   // cycle count and reset history
@@ -296,11 +298,12 @@ module mnd_tb;
     if (beat_index == 0) begin
       if (measure && previous_start >= 0) begin
         line_cycles = int'(cycle - previous_start);
-        if (line_cycles < previous_beats || line_cycles > previous_beats + measure_allowance)
-          fail($sformatf("line %0d started %0d cycles after the one before, whose %0d beats were back to back%s",
-                         current_line, line_cycles, previous_beats,
-                         measure_allowance > 0 ? $sformatf(" (%0d extra allowed)", measure_allowance) : ""));
+        if (line_cycles < previous_beats + measure_pause || line_cycles > previous_beats + measure_pause + measure_allowance)
+          fail($sformatf("line %0d started %0d cycles after the one before, whose %0d beats were back to back, expected %0d%s",
+                         current_line, line_cycles, previous_beats, previous_beats + measure_pause,
+                         measure_allowance > 0 ? $sformatf(" to %0d", previous_beats + measure_pause + measure_allowance) : ""));
         measure_allowance = 0;
+        measure_pause = 0;
       end
       previous_start = cycle;
       previous_beats = line_beats(current_line);
@@ -806,6 +809,7 @@ module mnd_tb;
               previous_start = -1;
             end
             CONFIG_ALLOWANCE: measure_allowance = int'(b);
+            CONFIG_PAUSE: measure_pause = int'(b);
             CONFIG_SEED: begin
               stream_random = 32'h9E37_79B9 ^ b;
               host_random = 32'h7F4A_7C15 ^ (b << 7);

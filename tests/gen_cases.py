@@ -50,6 +50,7 @@ CONFIG_CLOSE_JUNK = 3
 CONFIG_MEASURE = 4
 CONFIG_SEED = 5
 CONFIG_ALLOWANCE = 6
+CONFIG_PAUSE = 7
 
 # Figures
 FIGURE_NAMES = ("line_cycles", "status_latency", "power_from_ns", "power_to_ns",
@@ -58,6 +59,8 @@ FIGURE_NAMES = ("line_cycles", "status_latency", "power_from_ns", "power_to_ns",
 CORE_RESET_CYCLES = 16
 REGISTER_RESET_CYCLES = 4
 FULL_COVERAGE = 15
+QUIET_NOZZLES = 16
+FULL_LINE_PAUSE = 4
 
 # Bench capacities, as declared in tb/mnd_tb.sv
 CAPACITY = {"program": 16384, "lines": 4096, "beats": 16384, "status": 16384,
@@ -1594,7 +1597,74 @@ def window_run(pins):
     case.pin("window overflow")
     case.line(beats, close=True, base=base, harvest="window overflow")
     finish(case)
+    line_end_pauses(case)
     return case
+
+
+def end_advances(positions, tail_beat=model.MAX_LINE_BEATS - 1):
+    """Nozzles advanced over a full-length line's first and last eight beats, between their first columns."""
+    def advance(first, last):
+        return nozzle_of(positions[BEAT_COLUMNS * last]) - nozzle_of(positions[BEAT_COLUMNS * first])
+
+    return advance(0, 7), advance(model.MAX_LINE_BEATS - 8, tail_beat)
+
+
+def pause_table(head, tail, last):
+    """Positions of a full-length line that climbs head nozzles from beat 0 to beat 7, holds, climbs
+    tail nozzles from beat 1016 to beat 1022 and last nozzles more within beat 1022."""
+    first = 32 * 500 + 16
+    held = first + 32 * 20
+
+    # head, then zeros that the clamp holds at the head's top
+    table = [first + 32 * head * column // 28 for column in range(29)]
+    table += [0] * (BEAT_COLUMNS * (model.MAX_LINE_BEATS - 10) - len(table))
+
+    # tail from beat 1014
+    table += [held] * 8
+    table += [held + 32 * tail * column // 24 for column in range(25)]
+    table += [held + 32 * tail + 32 * last * column // 4 for column in range(1, 5)]
+    table += [table[-1]] * 3
+    assert len(table) == model.TABLE_COLUMNS
+    return table
+
+
+def line_end_pauses(case):
+    """Full-length lines whose ends advance 16 or 17 nozzles, each measured against the line before.
+
+    The ingress holds pix_ready low for exactly four cycles after a 1,024-beat
+    line unless both its first and its last eight beats advance at most 16
+    nozzles. The first table reaches the 17th nozzle of its tail only at beat
+    1023's first column, and 16 at beat 1022's.
+    """
+    picture = Picture(case.rng, coverage=no_coverage)
+    base = None
+    for head, tail, last in ((14, 16, 1), (14, 16, 0), (16, 16, 0), (17, 16, 0)):
+        table = pause_table(head, tail, last)
+        positions = line_positions(table, model.TABLE_COLUMNS)
+        advances = end_advances(positions)
+        assert advances == (head, tail + last), f"{case.name}: the table advances {advances}"
+        quiet = max(advances) <= QUIET_NOZZLES
+        if last:
+            assert end_advances(positions, model.MAX_LINE_BEATS - 2)[1] == tail, \
+                f"{case.name}: the tail does not reach its last nozzle in beat 1022"
+
+        current = case.detector.table
+        words = [word for word in range(model.TABLE_WORDS)
+                 if table[BEAT_COLUMNS * word:BEAT_COLUMNS * (word + 1)]
+                 != current[BEAT_COLUMNS * word:BEAT_COLUMNS * (word + 1)]]
+        case.load_table(table, words)
+
+        # A write with no line open reloads the read-ahead, so the first line
+        # after it has a valid home position and the pause follows the ends.
+        case.config(CONFIG_MEASURE, 1)
+        case.config(CONFIG_PAUSE, 0 if quiet else FULL_LINE_PAUSE)
+        if base is None:
+            base = case.picture_line(picture, model.MAX_LINE_BEATS)
+        else:
+            case.line(case.beat_pool[base:base + model.MAX_LINE_BEATS], base=base)
+        case.line(case.beat_pool[base:base + model.MAX_LINE_BEATS], base=base)
+        case.wait_lines()
+    case.config(CONFIG_MEASURE, 0)
 
 
 RUNS = {
